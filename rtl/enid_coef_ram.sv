@@ -1,0 +1,92 @@
+// Coefficient bank wrapper
+
+module enid_coef_ram (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        req_men,
+  input  logic        req_wen,
+  input  logic [8:0]  req_addr,
+  input  logic [63:0] req_wdata,
+  output logic [63:0] rd_data
+);
+
+  logic        pin_men;
+  logic        pin_wen;
+  logic [8:0]  pin_addr;
+  logic [63:0] pin_wdata;
+  logic        pin_ren;
+  logic        read_taken;
+  logic        macro_clk;
+  logic        capture_clk;
+  logic [63:0] macro_dout;
+
+  // register the request at the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_men <= 1'b0;
+      pin_wen <= 1'b0;
+    end else begin
+      pin_men <= req_men;
+      pin_wen <= req_wen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_men) begin
+      pin_addr <= req_addr;
+      pin_wdata <= req_wdata;
+    end
+  end
+
+  assign pin_ren = pin_men & ~pin_wen;
+
+  // clock the macro only for an access
+  enid_clock_gate u_macro_gate (
+    .clk     (clk),
+    .enable  (pin_men),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (macro_clk),
+    .A_MEN       (pin_men),
+    .A_WEN       (pin_wen),
+    .A_REN       (pin_ren),
+    .A_ADDR      (pin_addr),
+    .A_DIN       (pin_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // capture the read data at the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= pin_ren;
+    end
+  end
+
+  enid_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_taken),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rd_data <= macro_dout;
+  end
+
+endmodule

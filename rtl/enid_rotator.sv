@@ -1,0 +1,128 @@
+// Complex rotator
+
+module enid_rotator #(
+  parameter int TAG_WIDTH = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 in_valid,
+  input  logic signed [15:0]   in_i,
+  input  logic signed [15:0]   in_q,
+  input  logic [9:0]           in_angle,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  output logic                 out_valid,
+  output logic signed [15:0]   out_i,
+  output logic signed [15:0]   out_q,
+  output logic [TAG_WIDTH-1:0] out_tag
+);
+
+  localparam logic signed [31:0] HALF = 32'sd8192;
+
+  logic                 input_valid;
+  logic signed [15:0]   input_i;
+  logic signed [15:0]   input_q;
+  logic [9:0]           input_angle;
+  logic [TAG_WIDTH-1:0] input_tag;
+
+  logic                 table_valid;
+  logic signed [15:0]   table_i;
+  logic signed [15:0]   table_q;
+  logic [TAG_WIDTH-1:0] table_tag;
+  logic signed [15:0]   cos;
+  logic signed [15:0]   sin;
+
+  logic                 product_valid;
+  logic signed [31:0]   product_ic;
+  logic signed [31:0]   product_qs;
+  logic signed [31:0]   product_is;
+  logic signed [31:0]   product_qc;
+  logic [TAG_WIDTH-1:0] product_tag;
+
+  logic                 sum_valid;
+  logic signed [17:0]   sum_i;
+  logic signed [17:0]   sum_q;
+  logic [TAG_WIDTH-1:0] sum_tag;
+
+  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7fff;
+    end
+    if (value < -18'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // pass the valid bits along
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+      table_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      input_valid <= in_valid;
+      table_valid <= input_valid;
+      product_valid <= table_valid;
+      sum_valid <= product_valid;
+      out_valid <= sum_valid;
+    end
+  end
+
+  // register the inputs
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      input_i <= in_i;
+      input_q <= in_q;
+      input_angle <= in_angle;
+      input_tag <= in_tag;
+    end
+  end
+
+  // look up cosine and sine
+  enid_sincos u_sincos (
+    .clk   (clk),
+    .angle (input_angle),
+    .cos   (cos),
+    .sin   (sin)
+  );
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      table_i <= input_i;
+      table_q <= input_q;
+      table_tag <= input_tag;
+    end
+  end
+
+  // form the four products
+  always_ff @(posedge clk) begin
+    if (table_valid) begin
+      product_ic <= table_i * cos;
+      product_qs <= table_q * sin;
+      product_is <= table_i * sin;
+      product_qc <= table_q * cos;
+      product_tag <= table_tag;
+    end
+  end
+
+  // add, round half up and scale
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_i <= 18'((product_ic - product_qs + HALF) >>> 14);
+      sum_q <= 18'((product_is + product_qc + HALF) >>> 14);
+      sum_tag <= product_tag;
+    end
+  end
+
+  // saturate
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      out_i <= saturate16(sum_i);
+      out_q <= saturate16(sum_q);
+      out_tag <= sum_tag;
+    end
+  end
+
+endmodule
