@@ -199,18 +199,21 @@ Processing one cell
 ~~~~~~~~~~~~~~~~~~~
 
 Cells are processed one at a time in acceptance order, with the stream's configuration in force
-when the cell was accepted. For a cell of an enabled stream with fields ``i``, ``q``, ``symbol``
+when the cell was accepted. The flags ``first`` and ``last`` act in steps 1 and 10 whether or not
+the cell lies inside its lattice. For a cell of an enabled stream with fields ``i``, ``q``, ``symbol``
 ``s``, ``carrier`` ``k``, ``type``, ``phase``, ``first`` and ``last``:
 
 1. Ring. If ``first`` is set and ``s mod y = 0``, ``ring = (ring + 1) mod 4``.
 2. Position. ``pb = floor((k - kmin) / x)``. The cell is outside its lattice unless
    ``0 <= pb < 64 * SLOT_COUNT``. The top usable position is
-   ``ptop = min(npos, 64 * SLOT_COUNT) - 1``.
+   ``ptop = min(npos, 64 * SLOT_COUNT) - 1``. Note that a cell above ``kmax`` but inside the
+   stream's slots counts as inside: it gets a normal estimate, and a gain reference there writes
+   a pilot above ``ptop``, which is never read.
 3. Pilot. A gain reference (``type = 1``) inside its lattice is rotated by
    ``a = -(phase + ramp(k)) mod 1024``, where ``ramp(k) = (k * SLOPE) mod 1024``, and the result is
    written to ring entry ``ring`` of position ``pb``.
-4. Window. For ``j = 0 .. 15``, ``p = pb - 7 + j`` is clamped to ``[0, ptop]``. In mode D a clamped
-   position equal to ``ph`` becomes ``ph - 1``. The flag ``edge`` is 1 if any of the sixteen
+4. Window. For ``j = 0 .. 15``, ``p = pb - 7 + j`` is clamped to ``[0, ptop]``. In mode D any
+   window position equal to ``ph`` after clamping becomes ``ph - 1``. The flag ``edge`` is 1 if any of the sixteen
    positions was clamped or moved off the hole, else 0.
 5. Lattice position. ``l = (k - k0 - x * (s mod y)) mod (x * y)``, from 0 to ``x * y - 1``.
 6. Filter. ``cls`` is ``OVERRIDE_CLASS`` if ``OVERRIDE`` is set, else the stream's ``class``.
@@ -222,8 +225,8 @@ when the cell was accepted. For a cell of an enabled stream with fields ``i``, `
 8. Accumulate. For each cycle, ``sum_i`` is the sum of the ``N`` exact products of a pilot's
    in-phase value and its coefficient (``sum_q`` likewise). The accumulator starts at zero and takes
    ``acc = sat32(acc + sum)`` in every cycle, where ``sat32`` clamps to
-   ``[-2^31, 2^31 - 1]``. The result is ``sat16((acc + 512) >> 10)``, with ``>>`` rounding towards
-   minus infinity and ``sat16`` clamping to ``[-32768, 32767]``. Coefficients are 12-bit two's
+   ``[-2^31, 2^31 - 1]``. The result is ``sat16((acc + 512) >> 10)``, with the addition made wider than 32 bits,
+   ``>>`` rounding towards minus infinity and ``sat16`` clamping to ``[-32768, 32767]``. Coefficients are 12-bit two's
    complement with 10 fraction bits.
 9. Output. The result is rotated by ``+ramp(k)`` and sent with the cell's stream, symbol and
    carrier. A cell outside its lattice writes no pilot and sends ``i = q = 0``.
@@ -256,7 +259,8 @@ correlations at lags of one, two and three pilots:
 - ``E = sum over m of (Pi_m^2 + Pq_m^2)``
 - ``R_d = sum over m >= d of (Pi_m * Pi_(m-d) + Pq_m * Pq_(m-d))`` for ``d = 1, 2, 3``
 
-The sums start at zero at a cell with ``first`` set. At the cell with ``last`` set, after that
+The sums start at zero at a cell with ``first`` set. A stream clear resets ``class``,
+``candidate`` and ``count`` but not the sums of a symbol in progress. At the cell with ``last`` set, after that
 cell's own pilot, the candidate class is 0 if ``2 * R_3 >= E``, else 1 if ``2 * R_2 >= E``, else 2 if
 ``2 * R_1 >= E``, else 3. Then:
 
@@ -296,8 +300,8 @@ address bits are ignored. ``OKAY`` is 0 and ``SLVERR`` is 2 on ``BRESP`` and ``R
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0 ``CORE_RESET``: the core is in reset; bit 1 ``BUSY``: the history is being
-       initialised or a configuration is being applied
+     - bit 0 ``CORE_RESET``: the core is in reset; bit 1 ``BUSY``: the core is in reset, the
+       history is being initialised or a configuration is being applied
    * - 0x0008
      - ``DROPPED``
      - RO, core
@@ -332,7 +336,8 @@ address bits are ignored. ``OKAY`` is 0 and ``SLVERR`` is 2 on ``BRESP`` and ``R
        ``a`` at once; read: bits 63:32 of word ``a``
 
 Stream ``s`` runs from 0 to 47 and word ``a`` from 0 to 1023. Unlisted bits read as zero and are
-ignored on writes. Every register resets to zero. Accesses marked "core" are served by the core
+ignored on writes. Every register resets to zero. A response with ``SLVERR`` carries zero read
+data. Accesses marked "core" are served by the core
 and take a few cycles. Any other address, a write to a read-only register and a write with a strobe
 low are answered with ``SLVERR`` and have no effect.
 
@@ -370,8 +375,10 @@ A write to ``STREAM_CFG`` or ``STREAM_FILTER`` is applied at a cell boundary:
 4. The register takes the new value, the write is answered, and ``cell_ready`` can rise again.
 
 The write response (``BVALID``) rises before ``cell_ready`` rises again, so every cell accepted
-before ``BVALID`` rises uses the old configuration and every later cell the new one. Estimates already in the MAC array and the output FIFO carry what they need
-and are not affected. Disabling a stream clears nothing.
+before ``BVALID`` rises uses the old configuration and every later cell the new one. Estimates
+already in the MAC array and the output FIFO carry what they need and are not affected. Disabling
+a stream clears nothing, even where the same write changes its slots: the clear comes with the
+next enable.
 
 Ordering
 ~~~~~~~~
