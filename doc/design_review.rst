@@ -1,0 +1,121 @@
+Enid-CHE design review
+======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked
+concrete cases through it. A second review of the plan added the cases S1 to S4. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+Test names are testbench runs (``+test=NAME``), and run names are records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At ``N`` = 4 or 5 a coefficient crosses bit 32 of its word. An estimate that reads the word
+       between the two 32-bit AXI writes uses half of the old and half of the new coefficient.
+     - serious
+     - The low half waits in a staging register and the high-half write stores the whole word.
+       The low half must be written first.
+     - ``coef_rewrite``: a filter is rewritten word by word while estimates use it, and every
+       estimate matches the old or the new word.
+   * - R2
+     - With clamped windows each edge offset needs its own filter, and a mix of mode A and E
+       streams needs more filters than the memory holds.
+     - serious
+     - Band edges and holes read the nearest written position with a one-bit edge case. Filters
+       are a pool named by base and strides.
+     - ``filters``: two streams of different modes on different sets, one with shared classes;
+       the filter table in the specification.
+   * - R3
+     - Unwritten history is read: the mode D hole at DC, rows never written after power-up or an
+       enable, ring counts restarted over old pilots, a reused slot holding another stream's
+       pilots.
+     - serious
+     - The whole history is written to zero when the core reset ends and a stream's slots when it
+       is enabled or its slots change. Holes and band edges read the nearest written position.
+     - ``edges`` (mode D across DC, a reused slot, first estimates of a newly enabled stream from a
+       random start state); the four-state simulation after reset.
+   * - R4
+     - One workload run cannot give both the rate figure and the full-load power: a paced run
+       prints 4.09 M/s, a saturating one has 1.57 times the activity of the full load.
+     - serious
+     - Three runs: ``workload`` (rate, sign-off power), ``full48`` (full-load figure of the idle
+       ratio), ``idle``.
+     - The three runs and the power script.
+   * - R5
+     - A 160 um channel between the coefficient banks holds 62,800 um2, while the array,
+       crossbar and coefficient registers need about 134,500 um2.
+     - serious
+     - The channel is derived from the first synthesis at 65% local density, about 340 um.
+     - First placement's density and congestion, and the alternative floorplan, in runs/.
+   * - R6
+     - An asynchronous reset assertion in mid-cycle reaches running neighbours: a half-cleared
+       estimate, a dropped cell, a spurious coefficient write.
+     - serious
+     - Both edges of each reset pass through a synchronizer of its own clock, and every flip-flop
+       takes the reset through its data input, so each change is timed as a normal path.
+     - ``resets``: each reset alone at every phase of a transfer on each port and between the
+       clocks; sign-off setup and hold.
+   * - R7
+     - A coefficient write caught by a core reset is answered OKAY without landing, or never.
+     - serious
+     - The slave ends a pending core-side access with SLVERR as soon as it sees the core reset.
+     - ``resets``: core-side accesses started in each cycle around a core reset, each answered
+       within two ``axi_clk`` cycles of the reset being seen.
+   * - R8
+     - A cell outside the lattice, or a first slot plus slot count above 48, writes another
+       stream's slot.
+     - serious
+     - The scheduler checks the position range; the slave refuses such a configuration with
+       SLVERR.
+     - ``edges``: out-of-band carriers and an illegal configuration, with the neighbouring
+       stream's estimates unchanged.
+   * - R9
+     - The unit estimates add up to 34,000 cells, which by the plan's own rule picks ``N`` = 3.
+     - minor
+     - The count measured at the first synthesis decides ``N``.
+     - Sizing run in runs/.
+   * - R10
+     - The locked cell ceiling of 64,000 was said to relax the size target.
+     - not adopted
+     - The ceiling guards against a blow-up. The size against 32,000 is tracked in the README.
+     -
+   * - R11
+     - Insertion delay was said to belong in the locked limits.
+     - not adopted
+     - The sign-off figure counts only registers, not SRAM clock pins. The project's own script
+       measures insertion delay to every sink.
+     -
+   * - S1
+     - A slope change of a running stream leaves pilots stored with the old ramp. After the
+       output stage restores the new ramp, estimates are wrong for four pilot periods.
+     - serious
+     - A slope change is applied between cells, and the stream's stored pilots are rotated by the
+       ramp difference through the pilot rotator. Each cell carries its ramp to the output stage.
+     - ``slope``: a slope change on a live mode E stream with a full history.
+   * - S2
+     - Input delays written from the port edge ignore the clock's insertion delay, so input paths
+       sign off with about 2.7 ns too much time.
+     - serious
+     - Every port budget counts from the mean register clock arrival (``at_mean_arrival``), which
+       is where the chip's balanced neighbours launch and capture.
+     - Sign-off timing of the port paths after the clock tree.
+   * - S3
+     - An AXI reset alone clears the register file asynchronously while the core reads it, at a
+       moment that no timing check covers.
+     - serious
+     - No flip-flop uses an asynchronous clear. The register file and every other reset flip-flop
+       are cleared through the data input, so setup and hold checks cover the change.
+     - ``resets`` (AXI reset alone in mid-traffic); sign-off timing.
+   * - S4
+     - A cell stalled behind a low ``est_ready`` writes its old stream's pilot into a slot that
+       was already cleared for another stream.
+     - serious
+     - A configuration change waits until every accepted cell has finished its history accesses,
+       then clears and applies.
+     - ``backpressure``: reconfiguration with a cell waiting behind a low ``est_ready``.

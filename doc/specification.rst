@@ -1,0 +1,360 @@
+Enid-CHE specification
+======================
+
+Enid-CHE is the channel estimator of a multichannel DRM receiver. It takes every cell of up to 48
+streams (24 channels on each of two diversity antennas) from the OFDM demodulator, keeps a history
+of the gain-reference pilots of each stream, and computes for each cell a complex channel estimate
+with a real 4 x 16 interpolation filter over that history. An echo-spread tracker picks each
+stream's filter class. The block is one flat hard macro on IHP SG13G2, named ``enid_che`` as RTL
+top module, sign-off level and layout, with about 32,000 standard cells and eight SRAM macros. It
+runs at 103 MHz at the slow corner (1.08 V, 125 C).
+
+What you see at the ports and in the registers is defined in the Enid-CHE interface document. This
+document gives the design behind it, its sizes and its margins.
+
+Data flow
+---------
+
+A cell enters on the west edge and passes through these units, each a module of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - ``enid_cell_input``
+     - port registers, two-entry skid buffer, field decode, drop and count of cells of disabled
+       streams, credits towards the scheduler
+   * - ``enid_pilot_unit``
+     - ramp ``(k * SLOPE) mod 1024``, rotation of each gain reference by ``-(phase + ramp)``
+   * - ``enid_rotator``, ``enid_sincos``
+     - shared complex rotator with a quarter-wave sine table, four exact products, round half up,
+       saturate
+   * - ``enid_scheduler``
+     - lattice walk by mode and occupancy, window and edge case, filter index, ring counts, pilot
+       write and ``W`` read cycles, output credits, history initialisation, configuration apply
+   * - ``enid_spread_tracker``
+     - lag 1, 2 and 3 correlations and energy per symbol, candidate class, four-symbol rule
+   * - ``enid_history``, ``enid_history_ram``
+     - six 1024 x 64 banks, pin registers, read capture, bank-to-column crossbar
+   * - ``enid_coef_store``, ``enid_coef_ram``
+     - two 512 x 64 banks read on alternate cycles, AXI accesses in the free cycles
+   * - ``enid_mac_array``, ``enid_mac_column``
+     - ``N`` columns of complex pilot times real coefficient, column sum, one-cycle saturating
+       accumulator, rounding
+   * - ``enid_output_stage``
+     - output rotation by ``+ramp``, four-entry FIFO, east port registers
+   * - ``enid_axi_slave``, ``enid_regs``
+     - AXI4-Lite slave, register file, coefficient staging register
+   * - ``enid_clock_bridge``, ``enid_reset_sync``, ``enid_clock_gate``
+     - toggle requests between the clocks, reset synchronizers, clock gate wrapper
+
+Sizing
+------
+
+The number of MAC columns ``N`` sets the size. An estimate needs 64 taps, so it takes
+``W = ceil(64 / N)`` read cycles, rounded up to an even count so that the two coefficient banks
+alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``
+     - ``W``
+     - peak rate at 103.008 MHz
+     - filters in 1,024 coefficient words
+   * - 3
+     - 22
+     - 4.68 M/s
+     - 46
+   * - 4
+     - 16
+     - 6.44 M/s
+     - 64
+   * - 5
+     - 14
+     - 7.36 M/s
+     - 73
+
+48 DRM+ streams need 48 x 213 cells every 2.5 ms, 4.09 M/s. Every ``N`` from 3 to 5 covers it,
+with the extra pilot-write cycle (one cell in 16 in mode E) taken into account. ``N`` is chosen at
+the first synthesis as the value whose cell count comes nearest 32,000. The counts of that
+synthesis are in the run records.
+
+Pipeline
+--------
+
+The datapath is pipelined for 9.708 ns. The history read is the longest stage and holds no logic:
+the read data is captured in a flip-flop at each DOUT pin, and the crossbar works in the next
+cycle.
+
+For one cell: port register, skid buffer, stream lookup, ramp, rotation (four stages), scheduler
+set-up (position, window, lattice position, filter index), then ``W`` issue cycles. Each issue
+cycle passes through the bank pin registers, the SRAM read, the capture registers, the crossbar
+into the column operand registers, the multiply, the column sum and the accumulator. After the
+last cycle the accumulator is rounded, rotated back by the ramp (four stages), queued in the
+output FIFO and registered at the east port.
+
+The accumulate loop is one cycle. A new estimate's first column sum loads the accumulator
+(saturated from zero) in the cycle after the previous estimate's last sum, with no gap. The MAC
+pipeline never stalls. The scheduler starts an estimate only when the output FIFO has room for
+every estimate in flight, so backpressure on ``est_ready`` stops the scheduler and then
+``cell_ready``.
+
+Arithmetic widths: a product of a 16-bit pilot and a 12-bit coefficient is 28 bits, a column sum
+of up to five products 31 bits, the accumulator 32 bits, saturating in every cycle. The result is
+the accumulator shifted right by 10, rounded half up and saturated to 16 bits. The rotator's sine
+and cosine are 16-bit values with 14 fraction bits.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+   * - ``u_history``, banks 0 to 5
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - pilot history, 48 slots of 256 pilots, two 32-bit pilots a word
+   * - ``u_coef``, banks 0 and 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - filters, ``N`` 12-bit coefficients a word
+
+Pilot history
+~~~~~~~~~~~~~
+
+48 slots of 256 pilots of 32 bits are 393,216 bits, exactly six 1024 x 64 banks. A slot holds 64
+frequency positions, each with its four newest pilots in two adjacent words. A DRM+ channel
+(mode E, 54 positions) takes one slot. DRM30 channels take two to four (mode B at 20 kHz has 206
+positions).
+
+The 6,144 words are interleaved: word ``g`` lies in bank ``g mod 6`` at row ``g div 6``, and slot
+``s`` starts at ``g = 128 s``. A read cycle needs ``N`` taps in position-major order. Five taps or
+fewer span at most two window positions. Two neighbouring window positions are the same position
+(clamped at a band edge), adjacent positions, or two positions apart (across the mode D hole).
+Their words are therefore ``2a, 2a+1, 2b, 2b+1`` with ``b - a`` of 0, 1 or 2, which fall into four
+different banks or are the same two words. No read cycle has a bank conflict for any ``N`` from 3
+to 5.
+
+A pilot write is one 32-bit half word with the bit mask, with no read-modify-write. It takes its
+own cycle before the cell's first read. The ring entry of a pilot comes from a per-stream count of
+pilot periods, not from the symbol index, so a frame boundary does not break the ring.
+
+History that was never written is never read. When the core reset ends, the scheduler writes zero
+to every row of all six banks (1,024 cycles) before ``cell_ready`` rises. When a stream is
+enabled or its slots change, its slots are written to zero (six words a cycle, at most 107 cycles
+for five slots) and its ring count restarts before its first cell is accepted. Window positions
+outside the band, and the mode D hole at DC, read the nearest written position, and the window
+then counts as an edge case.
+
+A configuration change is applied between two cells, after every accepted cell has finished its
+history accesses. A stalled cell therefore never writes its pilot into a slot that was cleared
+for another stream. A slope change of a running stream rotates the stored pilots by the ramp
+difference through the pilot unit's rotator, so the stream's estimates stay correct across the
+change.
+
+Coefficient pool
+~~~~~~~~~~~~~~~~
+
+The coefficient memory holds 1,024 words. Filter ``f`` takes words ``f * W`` to
+``f * W + W - 1``, and word ``j`` of every filter lies in bank ``j mod 2``. While estimates run,
+each bank is read every other cycle, so an AXI access waits at most one core cycle and never stalls
+the array. The low half of a word written over AXI waits in a staging register, and the high-half
+write stores the whole word at once, so an estimate sees either the old or the new word.
+
+A stream's lattice has ``x * y`` positions, four spread classes and two edge cases. Filters are a
+pool: each stream names a set by ``BASE``, ``CLASS_STRIDE`` and ``EDGE_STRIDE``, and a stride of
+zero shares filters between classes or edge cases. The filters that one stream needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - lattice positions
+     - all classes and edge cases
+     - classes shared
+     - edge case shared
+     - both shared
+   * - A
+     - 20
+     - 160
+     - 40
+     - 80
+     - 20
+   * - B
+     - 6
+     - 48
+     - 12
+     - 24
+     - 6
+   * - C
+     - 4
+     - 32
+     - 8
+     - 16
+     - 4
+   * - D
+     - 3
+     - 24
+     - 6
+     - 12
+     - 3
+   * - E
+     - 16
+     - 128
+     - 32
+     - 64
+     - 16
+
+Streams of one mode can share one set. Layouts that fit 64 filters (``N`` = 4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - layout
+     - filters
+     - free
+   * - mode E, four classes, edge case shared
+     - 64
+     - 0
+   * - mode E with classes shared (32), mode A with both shared (20), mode B with classes shared
+       (12)
+     - 64
+     - 0
+   * - mode B, all classes and edge cases (48), mode C with classes shared (8), mode D with classes
+       shared (6)
+     - 62
+     - 2
+
+At ``N`` = 3 the pool holds 46 filters and at ``N`` = 5 it holds 73.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - period
+     - notes
+   * - ``clk``
+     - clock on port ``clk``
+     - 9.708 ns
+     - core, datapath and all eight SRAMs
+   * - ``axi_clk``
+     - clock on port ``axi_clk``
+     - 19.416 ns
+     - AXI slave and register file; ``clk`` divided by 2 outside, rising edges aligned
+   * - ``func``
+     - mode
+     -
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - mode
+     - 40 ns on both clocks
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+The two clocks are synchronous and timed together, so there are no asynchronous crossings. The
+core reads the register file directly. A request from one clock to the other is a registered
+request with a toggle on each side, so a level that lasts two core cycles acts once.
+
+Each reset passes on both edges through a two-stage synchronizer of its own clock, fed through the
+data input. Every flip-flop that a reset clears takes the reset through its data input as well, so
+the reset's arrival at every flip-flop, in its own domain and in the other one, is an ordinary
+setup and hold path. Recovery and removal checks do not apply, since no flip-flop in the design
+uses its asynchronous reset pin. This matters where one domain keeps running while the other is
+reset: an AXI reset clears the register file, which the running core reads, and its effect must
+reach the core's flip-flops within a core cycle.
+
+An AXI reset also resets the core, because every running stream loses its configuration when the
+register file clears. A core reset keeps the register file. Either reset clears the request and
+acknowledge toggles on both sides, so a reset of one side alone cannot leave a request pending.
+``scan_mode`` bypasses both synchronizers.
+
+The minimum reset lengths follow from the synchronizers. A reset input is seen after at most two
+edges of its clock (one more with a metastable first stage), and the synchronized reset must last
+two core cycles so that an ``axi_clk`` edge samples it. So ``rst_n`` must stay low for four
+``clk`` cycles and ``axi_rst_n`` for three ``axi_clk`` cycles.
+
+Timing budget
+-------------
+
+The history read stage is fixed by the macro. Its slow-corner access time is 7.27 to 7.44 ns (6.42
+ns for the coefficient banks), so the read stage has no room for logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - history read stage, slow corner
+     - ns
+   * - period
+     - 9.708
+   * - setup uncertainty
+     - -0.30
+   * - SRAM clock to DOUT, with 5% derate
+     - -7.70
+   * - DOUT wire, under 150 um
+     - -0.10
+   * - scan flip-flop setup
+     - -0.25
+   * - margin before useful skew
+     - 1.36
+
+The SRAM clock pins are clocked 0.5 to 0.7 ns before the mean register arrival. This helps the
+read stage and the SRAM input hold (0.85 to 1.05 ns at the slow corner), and costs only input
+setup, which has over 9 ns to spare. The accumulate loop and the 16 x 12 multiply are the next
+longest stages, at about 4 to 5 ns each.
+
+Port budgets count from the mean clock arrival at the registers: 3.9 ns outside the block on the
+west port, 4.4 ns on the east port and 9.7 ns on the AXI port, each way, with the ready signals
+carrying the same budget as their data. Since the chip balances its neighbouring registers to this
+block's tree, the budgets need no allowance for the insertion delay.
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 1.4:1. The history banks stand in two rows of three
+against the north and south core edges, with gaps of about 90 um. The north row (banks 0 to 2) is
+placed R0 with its pins facing south into the spine, and the south row (banks 3 to 5) MX with its
+pins facing north. Three banks and two gaps give a core width of 2,533 um, and two rows and a
+1,140 um spine a height of 1,813 um.
+
+The coefficient banks stand at the centre of the spine, bank 0 (R0) above bank 1 (MX), with their
+pins facing each other across a channel that holds the MAC array, the crossbar and the coefficient
+registers. The input registers, skid buffer, pilot unit, tracker and scheduler lie in the west part
+of the spine, with the input registers at the west pins. The output stage lies in the east part,
+with its registers at the east pins. The AXI slave and register file lie under the north gap between
+banks 0 and 1, where the AXI, clock and reset pins enter. The scan pins enter through the south gap
+between banks 3 and 4. Read-capture and per-bank address and data registers lie along each macro's
+pin edge. Every macro has a halo of at least 40 um, and no logic stands between a macro and the
+core edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the block.
+
+Power grid and clock tree
+-------------------------
+
+Metal1 rails run in the rows, Metal5 straps over the spine and across every SRAM (crossing its
+Metal4 supply pins), and TopMetal1 straps over the whole core as the block's supply pins. The chip
+grid feeds them from TopMetal2 at each crossing. The static drop is at most 3% on VDD and on VSS.
+
+Both clock trees are rooted at the north gap and reach the spine's centre on a trunk. Each unit has
+its own clock gate near the trunk, and the register groups with an enable have their own gates, so
+that with every stream disabled and the AXI port polling only the trunks, the skid buffer, the AXI
+front end and the synchronizers are clocked. Insertion delay is at most 2.7 ns at the slow corner
+on both clocks, and the two trees are balanced to each other. The SRAM clock pins branch early for
+the useful skew above.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) and every clock gate has a test enable
+driven by ``scan_en`` (``sg13g2_slgcp_1``). There are eight chains, balanced within each clock, none
+mixing the two clocks and none ending on a synchronizer's first stage. The scan ports stand in the
+RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.
