@@ -17,7 +17,17 @@ module enid_reset_sync (
     stage2 <= stage1;
   end
 
-  // bypass for scan test
-  assign rst = scan_mode ? ~rst_n_in : stage2;
+  logic rst_in;
+
+  assign rst_in = ~rst_n_in;
+
+  // The bypass is a mux cell, because synthesis built it from gates with a term that
+  // passed the raw reset in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst),
+    .A0 (stage2),
+    .A1 (rst_in),
+    .S  (scan_mode)
+  );
 
 endmodule

@@ -32,11 +32,21 @@ module enid_rotator #(
   logic signed [15:0]   sin;
 
   logic                 product_valid;
-  logic signed [31:0]   product_ic;
-  logic signed [31:0]   product_qs;
-  logic signed [31:0]   product_is;
-  logic signed [31:0]   product_qc;
+  logic signed [23:0]   product_ic_high;
+  logic signed [23:0]   product_qs_high;
+  logic signed [23:0]   product_is_high;
+  logic signed [23:0]   product_qc_high;
+  logic signed [24:0]   product_ic_low;
+  logic signed [24:0]   product_qs_low;
+  logic signed [24:0]   product_is_low;
+  logic signed [24:0]   product_qc_low;
   logic [TAG_WIDTH-1:0] product_tag;
+  logic signed [8:0]    cos_low;
+  logic signed [8:0]    sin_low;
+  logic signed [7:0]    cos_high;
+  logic signed [7:0]    sin_high;
+  logic signed [32:0]   total_i;
+  logic signed [32:0]   total_q;
 
   logic                 sum_valid;
   logic signed [17:0]   sum_i;
@@ -96,22 +106,38 @@ module enid_rotator #(
     end
   end
 
-  // form the four products
+  // Split each 16 x 16 product into a high and a low byte of the sine or cosine, because a whole
+  // product with its table fanout missed the clock at the slow corner. The sum stage adds them.
+  assign cos_high = cos[15:8];
+  assign sin_high = sin[15:8];
+  assign cos_low = $signed({1'b0, cos[7:0]});
+  assign sin_low = $signed({1'b0, sin[7:0]});
+
+  // form the partial products
   always_ff @(posedge clk) begin
     if (table_valid) begin
-      product_ic <= table_i * cos;
-      product_qs <= table_q * sin;
-      product_is <= table_i * sin;
-      product_qc <= table_q * cos;
+      product_ic_high <= table_i * cos_high;
+      product_qs_high <= table_q * sin_high;
+      product_is_high <= table_i * sin_high;
+      product_qc_high <= table_q * cos_high;
+      product_ic_low <= table_i * cos_low;
+      product_qs_low <= table_q * sin_low;
+      product_is_low <= table_i * sin_low;
+      product_qc_low <= table_q * cos_low;
       product_tag <= table_tag;
     end
   end
 
   // add, round half up and scale
+  assign total_i = ((33'(product_ic_high) - 33'(product_qs_high)) <<< 8) + 33'(product_ic_low)
+                 - 33'(product_qs_low) + 33'(HALF);
+  assign total_q = ((33'(product_is_high) + 33'(product_qc_high)) <<< 8) + 33'(product_is_low)
+                 + 33'(product_qc_low) + 33'(HALF);
+
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_i <= 18'((product_ic - product_qs + HALF) >>> 14);
-      sum_q <= 18'((product_is + product_qc + HALF) >>> 14);
+      sum_i <= 18'(total_i >>> 14);
+      sum_q <= 18'(total_q >>> 14);
       sum_tag <= product_tag;
     end
   end
