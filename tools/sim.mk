@@ -1,0 +1,18 @@
+# Simulator invocations
+
+SIM_KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_CELL_MODELS := $(SIM_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(SIM_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_MACRO_MODELS := $(foreach m,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+                      $(SIM_KIT_REF)/sg13g2_sram/verilog/$(m).v) \
+                    $(SIM_KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+
+# Every register and memory starts at X. The cell models run without their specify blocks, and the SRAM models
+# take their untimed form (FUNCTIONAL), whose pins reach the memory directly.
+SIM_FOUR_STATE_OPTIONS = -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --seed $(SIM_SEED)
+
+# four-state run of testbench $(1) on sources $(2), log $(3), include folders $(4), defines $(5)
+four_state_sim = poppy sim --top $(1) $(SIM_FOUR_STATE_OPTIONS) $(addprefix -D,$(5)) $(addprefix -I,$(4)) \
+  $(2) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(3) 2>&1
