@@ -1,0 +1,62 @@
+# Enid-CHE placement
+
+source flow/setup.tcl
+set out $::env(FLOW_OUTPUT)
+
+# first global placement
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# stitch the scan chains by location
+source flow/scan_stitch.tcl
+check_constraints
+
+# place again with the chains and buffer the long nets
+global_placement -density $place_density -pad_left 1 -pad_right 1 -incremental
+estimate_parasitics -placement
+repair_design -max_wire_length $place_repair_max_wire
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# report timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $out.timing
+report_tns -digits 3 >> $out.timing
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $out.timing
+report_checks -path_delay max -digits 3 >> $out.timing
+report_design_area >> $out.timing
+
+# record area and utilization
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set summary [open $out.summary w]
+puts $summary [format "wns_ns %.3f" [sta::worst_slack -max]]
+puts $summary [format "tns_ns %.3f" [sta::total_negative_slack -max]]
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+puts $summary [format "macro_area_um2 %.0f" $macro_area]
+puts $summary [format "core_area_um2 %.0f" $core_area]
+puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary "instances [llength [$block getInsts]]"
+close $summary
+
+write_db $out.odb
+write_def $out.def
+write_verilog $out.v
+
+# judge congestion by a global route
+dict for {layer adjustment} $groute_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $out.congestion.rpt -verbose
