@@ -59,20 +59,21 @@
   "data": [
    "tests/cases/model_vectors"
   ],
-  "seconds": 40,
+  "seconds": 21,
   "plusargs": [
    "+test=workload",
    "+test=full48",
    "+test=idle",
    "+test=model",
-   "+test=core_reset",
-   "+test=axi_reset",
-   "+test=both_resets",
-   "+test=streams",
-   "+test=filters",
-   "+test=coef",
-   "+test=live"
-  ]
+   "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=axi_reset +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+   "+test=both_resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+   "+test=streams +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
+   "+test=filters +seed=31",
+   "+test=coef +seed=41",
+   "+test=live +seed=51"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/enid_model.py",
