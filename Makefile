@@ -24,15 +24,17 @@ RTL_INCLUDES = $(call design_list,inc)
 
 include tools/tools.mk
 include mk/checks.mk
+include mk/ci.mk
 .DEFAULT_GOAL := all
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
 # the floorplan; FLOORPLAN_SCRIPT selects the alternative that was judged against it
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/pdn.tcl flow/regions.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-test eqcheck ci-flow clean-flow FORCE
+.PHONY: cts route eco finish views clock-report clock-report-test picture power-sources signoff
 all: place
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage is redone on a change
@@ -99,3 +101,122 @@ ci-flow: place check-floorplan check-floorplan-test early eqcheck
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.inputs
+
+# one line of a stage's figures in the run record
+define record_run
+	@{ printf '%s  %-6s' "$$(date -u +%Y-%m-%dT%H:%MZ)" $(1); \
+	  awk '{ printf "  %s %s", $$1, $$2 }' $(FLOW_DIR)/$(1).summary; echo; } >> $(FLOW_DIR)/runs_pd.txt
+	@tail -1 $(FLOW_DIR)/runs_pd.txt
+endef
+
+TIMING_SCRIPTS := $(FLOW_SCRIPTS) flow/corners.tcl flow/clock_tree.tcl flow/report.tcl
+
+# clock trees, with timing repair behind them
+cts: $(FLOW_DIR)/cts.def
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/place.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/place.odb $(TIMING_SCRIPTS) flow/clock.tcl $(FUNC_SDC) tools/tools.mk,$(THREADS))
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.inputs
+	$(call layout_step,flow/clock.tcl,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/cts)
+	$(call record_run,cts)
+
+# global and detailed routing, antenna repair and fill
+route: $(FLOW_DIR)/route.def
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/cts.odb $(TIMING_SCRIPTS) flow/detail_route.tcl flow/route.tcl $(FUNC_SDC) tools/tools.mk,$(THREADS))
+$(FLOW_DIR)/route.def: $(FLOW_DIR)/route.inputs
+	$(call layout_step,flow/route.tcl,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/route)
+	$(call record_run,route)
+
+# repairs on the routed layout, timed on its extracted parasitics
+eco: $(FLOW_DIR)/eco.def
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/route.odb $(TIMING_SCRIPTS) flow/detail_route.tcl flow/eco.tcl $(FUNC_SDC) tools/tools.mk,$(THREADS))
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.inputs
+	$(call layout_step,flow/eco.tcl,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/eco)
+	$(call record_run,eco)
+
+# final layout: database, DEF, netlist, parasitics and the GDS
+# The GDS takes the kit's cell and SRAM layouts by path, as the platform carries them.
+GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds)
+finish: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.def FORCE
+	$(call content_stamp,$(FLOW_DIR)/eco.odb $(TIMING_SCRIPTS) flow/finish.tcl flow/stream_gds.py $(FUNC_SDC) tools/tools.mk,$(THREADS))
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
+	$(call layout_step,flow/finish.tcl,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final)
+	$(call record_run,final)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	$(PYTHON_EXE) flow/stream_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(GDS_SOURCES),--gds $(gds)) \
+	  --out $(FLOW_DIR)/final_new.gds > $(FLOW_DIR)/final_gds.log 2>&1 || { cat $(FLOW_DIR)/final_gds.log; exit 1; }
+	cat $(FLOW_DIR)/final_gds.log
+	mv -f $(FLOW_DIR)/final_new.gds $@
+
+# clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
+CLOCK_INSERTION_LIMIT ?= 2.7
+clock-report: $(FLOW_DIR)/final.def
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SPEF=$(FLOW_DIR)/final_slow.spef \
+	  $(call layout_step,scripts/clock_report.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/clock_report)
+	@cat $(FLOW_DIR)/clock_report.txt
+	@grep -E '^clock_report:' $(FLOW_DIR)/clock_report.log
+
+# the report must fail on a limit that the trees miss, on a limit that is no time and without parasitics
+clock-report-test: $(FLOW_DIR)/final.def
+	@for case in "1.0 $(FLOW_DIR)/final_slow.spef" "none $(FLOW_DIR)/final_slow.spef" "2.7 $(FLOW_DIR)/missing.spef"; do \
+	  set -- $$case; \
+	  echo "clock-report with limit $$1 and parasitics $$2, expected to fail"; \
+	  if CLOCK_INSERTION_LIMIT=$$1 CLOCK_REPORT_SPEF=$$2 FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_OUTPUT=$(FLOW_DIR)/clock_case \
+	     SDC_FILE=$(FUNC_SDC) $(PNR_CHECK) scripts/clock_report.tcl > $(FLOW_DIR)/clock_case.out 2>&1; then \
+	    echo "FAIL: the report passed"; exit 1; \
+	  fi; \
+	  grep -E 'clock_report: (FAIL|no parasitics|the insertion limit)' $(FLOW_DIR)/clock_case.out | head -3; \
+	  grep -qE 'clock_report: (FAIL|no parasitics|the insertion limit)' $(FLOW_DIR)/clock_case.out || \
+	    { echo "FAIL: the report stopped without its message"; exit 1; }; \
+	  echo "ok: the report failed"; \
+	done
+
+# layout picture for the README
+picture: doc/layout.png
+doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=800 \
+	  openroad -exit -no_splash -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# hand-off views: GDS, abstract, timing views of both corners, netlist, parasitics and constraints
+VIEWS_DIR := build/views
+views: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/timing_model.sdc
+	VIEW_CORNER=slow VIEW_LIBRARY=slow_1p08V_125C VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc VIEW_SPEF=$(FLOW_DIR)/final_slow.spef \
+	  $(call layout_step,flow/views.tcl,$(FLOW_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C)
+	VIEW_CORNER=fast VIEW_LIBRARY=fast_1p32V_m40C VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc VIEW_SPEF=$(FLOW_DIR)/final_fast.spef \
+	  $(call layout_step,flow/views.tcl,$(FLOW_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C)
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(FLOW_DIR)/final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef
+	cp $(FLOW_DIR)/final_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+	cp constraints/func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+	@ls -l $(VIEWS_DIR)
+
+# the whole sign-off: rebuild to GDS, run the sign-off command and the project's own checks, and go on past
+# a failure so that every result is known
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+signoff:
+	@failed=""; passed=""; \
+	step() { name=$$1; shift; echo "signoff: $$name"; \
+	  if "$$@"; then passed="$$passed $$name"; else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
+	step layout $(MAKE) --no-print-directory finish; \
+	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -D flow_dir=$(FLOW_DIR) -D design_json=$(DESIGN_JSON); \
+	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v; \
+	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v; \
+	step clock-report $(MAKE) --no-print-directory clock-report; \
+	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step check-tm2 $(MAKE) --no-print-directory check-tm2; \
+	echo "signoff: passed:$${passed:- none}"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# sign-off's power sources: the crossings of the block's top straps with the chip's grid
+power-sources: $(FLOW_DIR)/final.def
+	POWER_TOML=signoff/$(TOP).toml $(call layout_step,flow/power_sources.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/power_sources)

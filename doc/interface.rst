@@ -447,6 +447,7 @@ Response times
 ~~~~~~~~~~~~~~
 
 With the core running, a non-core access is answered within 3 ``axi_clk`` cycles and a
-coefficient or status access within 8. A configuration write waits for the cells in flight, for
+coefficient or status access within 8, counted from the edge at which the slave takes the
+address, and with no other access in progress. A configuration write waits for the cells in flight, for
 the output FIFO to drain where ``est_ready`` is low, and then for the stream clear (up to 115
 cycles) or the pilot rotation (up to 6,000 cycles).

@@ -1,15 +1,85 @@
-# Enid-CHE ECO round
+# Enid-CHE ECO on the routed layout
 
+set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/corners.tcl
+source flow/clock_tree.tcl
+source flow/report.tcl
+source flow/detail_route.tcl
 set out $::env(FLOW_OUTPUT)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+file delete -force $out.congestion.rpt $out.drc.rpt $out.antenna.rpt
 
-# apply the change on the routed design
-global_route -start_incremental
-source $::env(ECO_SCRIPT)
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $out.drc.rpt
+# time the routed layout on its extracted parasitics
+read_routed_parasitics $out.before
+remove_fillers
+set sinks [clock_sinks]
+set pin_box [[lindex [[$block findBTerm [lindex $scan_clocks 0]] getBPins] 0] getBBox]
+set chain_x [expr {[$pin_box xCenter] / double($dbu)}]
+set chain_y [expr {[$pin_box yMin] / double($dbu) - 60}]
+
+# repair in rounds, each routed and extracted anew, since a changed clock net reads true only once routed
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+
+  # buffer SRAM outputs whose load is over the kit's limit, at the pin
+  # Timing repair would take the buffers out again, since the platform's views give no usable limit, so they
+  # are kept from it.
+  set limit [expr {$eco_macro_output_load * $eco_macro_output_room}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      with_output_to_variable text { report_net -scene slow -digits 4 [get_nets -of_objects $pin] }
+      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+        error "no load read on [get_full_name $pin]"
+      }
+      if {$load <= $limit} continue
+      lassign [$iterm getAvgXY] found x y
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name macro_output_buffer \
+        -net_name macro_output_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      set_dont_touch $buffer
+      puts [format "eco: %s drove %.1f fF, now buffered" [get_full_name $pin] [expr {$load * 1000}]]
+    }
+  }
+
+  # repair slew and load where the extraction breaks the libraries' limits
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+
+  # balance the trees and lead the SRAM clock pins again, since the routed clock nets differ from their estimates
+  balance_clock_trees $sinks $chain_x $chain_y {}
+  lead_sram_clocks $sinks {*}$clock_sram_lead_aim {}
+
+  # repair what the extraction shows
+  repair_timing -setup -setup_margin $clock_setup_margin
+  repair_timing -hold -hold_margin $clock_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  # route the changed nets
+  # The diode is barred from every repair, so it is freed for this one.
+  unset_dont_use $route_antenna_diode
+  repair_antennas $route_antenna_diode -ratio_margin $route_antenna_margin
+  set route_figures [route_in_detail $out]
+  set_dont_use $route_antenna_diode
+
+  read_routed_parasitics $out.round$round
+  if {[clocks_settled $sinks]} break
+  puts "eco: round $round leaves the clocks outside their range"
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
 
 write_db $out.odb
 write_def $out.def
 write_verilog $out.v
+
+# report timing on extracted parasitics
+read_routed_parasitics $out
+report_stage $out $route_figures

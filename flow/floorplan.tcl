@@ -168,5 +168,8 @@ read_constraints
 # build the power grid
 source flow/pdn.tcl
 
+# fence the wrappers, the array and the crossbar
+source flow/regions.tcl
+
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def

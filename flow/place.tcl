@@ -4,14 +4,16 @@ source flow/setup.tcl
 set out $::env(FLOW_OUTPUT)
 
 # first global placement
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing-driven placement keeps the pilot unit together now that the regions pull the scheduler and the
+# cell input apart.
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
 # stitch the scan chains by location
 source flow/scan_stitch.tcl
 check_constraints
 
 # place again with the chains and buffer the long nets
-global_placement -density $place_density -pad_left 1 -pad_right 1 -incremental
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental
 estimate_parasitics -placement
 repair_design -max_wire_length $place_repair_max_wire
 detailed_placement

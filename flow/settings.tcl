@@ -35,6 +35,24 @@ set floorplan_south_pins {scan_en scan_mode scan_in[*] scan_out[*]}
 set floorplan_west_pins {cell_valid cell_ready cell_data[*]}
 set floorplan_east_pins {est_valid est_ready est_data[*]}
 
+# placement regions
+# Wrapper patterns capture the bank index. Names are matched without the netlist's escapes. The placer keeps
+# other cells out of a region whatever its type.
+set regions_type EXCLUSIVE
+set regions_history_wrapper {^u_history\.bank\[(\d+)\]\.u_ram\.}
+set regions_coef_wrapper {^u_coef\.bank\[(\d+)\]\.u_ram\.}
+set regions_dout_pins A_DOUT*
+set regions_cell_padding 2
+set regions_strip_length 80.0
+set regions_strip_density 0.7
+set regions_strip_rows_min 3
+set regions_strip_gap_rows 1
+set regions_channel_registers {{^u_mac_array\.} {^u_history\.col_[iq]\[} {^u_coef\.coef_word\[}}
+set regions_channel_density 0.6
+set check_capture_distance 150.0
+set check_array_registers u_mac_array.*
+set check_channel_overhang 300.0
+
 # power grid
 set pdn_rail_width 0.44
 set pdn_top_layer TopMetal1
@@ -62,15 +80,55 @@ set place_density 0.62
 set place_repair_max_wire 800
 set groute_adjustment {Metal1 0.8 Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.2}
 
+# timing corners of the clock, routing and ECO stages
+# The fast SRAM views are the kit's only fast ones (-55 C), beside the cells at -40 C.
+set stdcell_fast_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_fast_libs [lmap master $macro_masters { string cat $platform_dir/lib/${master}_fast_1p32V_m55C.lib }]
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_spread {slow 1.12 fast 0.88}
+
+# port buffers, ahead of the clock trees
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_cells sg13g2_buf_*
+
 # clock trees
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_hold_margin 0.1
+# The leaves aim at 150 ps of slew at the slow corner rather than the library's 84 ps, whose shorter stages gave a
+# tree that missed the 2.7 ns insertion cap once the capture strips stood along the far ends of the banks.
+set clock_max_slew 0.15
+set clock_leaf_gates {u_regs.*}
+set clock_insertion_limit 2.7
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_tolerance 0.06
+set clock_sram_lead {0.5 0.7}
+# The tree aims inside the plan's range, since later repairs move the registers' mean by some 0.05 ns.
+set clock_sram_lead_aim {0.54 0.66}
+set clock_sram_delay_buffer sg13g2_buf_2
+set clock_setup_margin 0.05
+set clock_hold_margin 0.05
+# The SRAM inputs are repaired to 0.1 ns of hold beyond the constraints' 0.05 ns of uncertainty.
+set clock_sram_hold_uncertainty 0.15
 
 # routing and fill
+set route_groute_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_antenna_diode sg13g2_antennanp
+set route_antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# power sources for sign-off
+# The chip feeds the block from horizontal TopMetal2 straps, one of each net every 100 um.
+set power_chip_pitch 100.0
+set power_chip_offsets {VDD 50.0 VSS 100.0}
+
+# ECO on the routed layout
+# The platform's SRAM views state the read data's load limit in farads where the unit is pF, so the flow holds
+# those pins to the kit's 64 fF itself, with some room for the extraction.
+set eco_macro_output_load 0.064
+set eco_macro_output_room 0.9
+set eco_limit_margin 5
 
 # checks of the placed design
 set check_top_layer TopMetal1

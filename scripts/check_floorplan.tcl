@@ -236,6 +236,60 @@ dict for {clock counts} $lengths {
   judge [expr {$spread <= 2}] "chains on $clock balanced within $spread flip-flops"
 }
 
+# read-capture registers at their history bank's DOUT pins
+# A capture register is found from the pin, through any buffers that repair put on the net, so a renamed or
+# moved register counts too. The distance runs from the pin's centre to the register's D pin.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach bank [lsort -integer [dict keys $history]] {
+  set macro [dict get $history $bank]
+  set distances {}
+  set pins 0
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || ![string match $regions_dout_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    incr pins
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    foreach load [loads_through_buffers [$iterm getNet]] {
+      lassign $load kind load_iterm
+      if {$kind ne "pin" || ![[[$load_iterm getInst] getMaster] isSequential]} continue
+      lassign [centre [$load_iterm getBBox]] x y
+      lappend distances [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+  }
+  set count [llength $distances]
+  set mean [expr {$count ? [tcl::mathop::+ 0.0 {*}$distances] / $count : 0.0}]
+  set longest [expr {$count ? [tcl::mathfunc::max {*}$distances] : 0.0}]
+  judge [expr {$pins > 0 && $count == $pins && $longest <= $check_capture_distance}] \
+    [format "history bank %s: %d capture registers for %d DOUT pins, mean %.1f um, longest %.1f um, limit %.1f um" \
+      $bank $count $pins $mean $longest $check_capture_distance]
+}
+
+# MAC array registers in the channel between the coefficient banks
+# The channel may spill sideways into the spine, up to the overhang past the banks' ends.
+if {[dict size $coef] == 2} {
+  set upper_box [[dict get $coef [dict get $floorplan_coef_stack upper]] getBBox]
+  set lower_box [[dict get $coef [dict get $floorplan_coef_stack lower]] getBBox]
+  set overhang [expr {round($check_channel_overhang * $dbu)}]
+  set channel [list [expr {min([$upper_box xMin], [$lower_box xMin]) - $overhang}] [$lower_box yMax] \
+    [expr {max([$upper_box xMax], [$lower_box xMax]) + $overhang}] [$upper_box yMin]]
+  lassign $channel channel_x1 channel_y1 channel_x2 channel_y2
+  set array_registers 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![string match $check_array_registers [$inst getName]]} continue
+    incr array_registers
+    set box [$inst getBBox]
+    if {[$box xMin] < $channel_x1 || [$box xMax] > $channel_x2 || [$box yMin] < $channel_y1 || [$box yMax] > $channel_y2} {
+      lappend outside [$inst getName]
+    }
+  }
+  judge [expr {$array_registers > 0 && ![llength $outside]}] [format \
+    "%d of %d MAC array registers in the channel from (%.1f, %.1f) to (%.1f, %.1f) um%s" \
+    [expr {$array_registers - [llength $outside]}] $array_registers [microns $channel_x1] [microns $channel_y1] \
+    [microns $channel_x2] [microns $channel_y2] [expr {[llength $outside] ? ", not [lrange $outside 0 2]" : ""}]]
+}
+
 if {$failures} {
   error "check_floorplan: $failures checks failed"
 }

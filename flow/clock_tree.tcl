@@ -1,0 +1,186 @@
+# Enid-CHE clock tree measures and adjustments
+
+# clock sinks by kind: registers, gates and SRAM pins, each as {clock pin}
+# Registers are the rising-edge ones, as the port budgets count them. Clock gates are found by their cell.
+proc clock_sinks {} {
+  global clock_gate_cell
+  set block [ord::get_db_block]
+  set sinks [dict create register {} gate {} sram {}]
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      set kind [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]
+      dict lappend sinks $kind [list [get_name $clock] $pin]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set clock [lindex [get_property $pin clocks] 0]
+        dict lappend sinks gate [list [get_name $clock] $pin]
+      }
+    }
+  }
+  return $sinks
+}
+
+# early and late arrival of the rising clock edge at a pin, at one corner
+proc clock_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in the $scene corner"
+  }
+  list $early $late
+}
+
+# mean of the midway arrivals at the registers of a clock
+proc mean_register_arrival {sinks clock scene} {
+  set total 0.0
+  set count 0
+  foreach sink [dict get $sinks register] {
+    lassign $sink name pin
+    if {$name ne $clock} continue
+    lassign [clock_arrival $pin $scene] early late
+    set total [expr {$total + ($early + $late) / 2}]
+    incr count
+  }
+  if {!$count} {
+    error "clock $clock has no registers"
+  }
+  expr {$total / $count}
+}
+
+# take a buffer out of a clock net, its loads going to its input net
+proc remove_clock_buffer {inst} {
+  set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set source [$input getNet]
+  set net [$output getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# delay the earlier tree at its root, or take a delay out of the later one, until the mean register arrivals of
+# both clocks meet; the chain stands at x, y (um) and downward
+proc balance_clock_trees {sinks x y update} {
+  global scan_clocks clock_balance_buffer clock_balance_tolerance
+  set block [ord::get_db_block]
+  for {set step 0} {$step < 20} {incr step} {
+    set means {}
+    foreach clock $scan_clocks {
+      dict set means $clock [mean_register_arrival $sinks $clock slow]
+    }
+    set early_clock [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    set late_clock [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+    set gap [expr {[dict get $means $late_clock] - [dict get $means $early_clock]}]
+    puts [format "clock: mean register arrival %s, %s %.3f ns later" $means $late_clock $gap]
+    if {$gap <= $clock_balance_tolerance} return
+    set chain [lmap inst [$block getInsts] {
+      expr {[string match ${late_clock}_balance* [$inst getName]] ? $inst : [continue]}
+    }]
+    if {[llength $chain]} {
+      puts "clock: [[lindex $chain 0] getName] taken out"
+      remove_clock_buffer [lindex $chain 0]
+    } else {
+      set count [llength [lmap inst [$block getInsts] {
+        expr {[string match ${early_clock}_balance* [$inst getName]] ? $inst : [continue]}
+      }]]
+      insert_buffer -net [[[$block findBTerm $early_clock] getNet] getName] -buffer_cell $clock_balance_buffer \
+        -buffer_name ${early_clock}_balance -net_name ${early_clock}_balance -location [list $x [expr {$y - 8 * $count}]]
+    }
+    eval $update
+  }
+  error "clock trees still $gap ns apart"
+}
+
+# lead each SRAM clock pin on the mean register arrival by lead_min to lead_max
+# A pin that comes too late loses a delay buffer or has its clock gate hung one tree level higher, and one that
+# comes too early gets a delay buffer at the pin. A pin that one step would take across the aim stays.
+proc lead_sram_clocks {sinks lead_min lead_max update} {
+  global scan_clocks clock_gate_cell clock_sram_delay_buffer
+  set block [ord::get_db_block]
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach sink [dict get $sinks sram] {
+    lassign $sink clock pin
+    set name [get_full_name $pin]
+    set last ""
+    for {set step 0} {$step < 6} {incr step} {
+      set mean [mean_register_arrival $sinks $clock slow]
+      lassign [clock_arrival $pin slow] early late
+      set lead [expr {$mean - ($early + $late) / 2}]
+      puts [format "clock: %s leads by %.3f ns" $name $lead]
+      if {$lead >= $lead_min && $lead <= $lead_max} break
+      set action [expr {$lead > $lead_max ? "later" : "earlier"}]
+      set centre [expr {($lead_min + $lead_max) / 2}]
+      if {$last ne "" && $action ne $last} {
+        if {abs($previous - $centre) >= abs($lead - $centre)} {
+          puts "clock: $name stays, since one step either way leaves the aim"
+          break
+        }
+        set step 6
+      }
+      set last $action
+      set previous $lead
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      set pin_term [$inst findITerm [get_name $pin]]
+      set net [$pin_term getNet]
+      set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      if {$action eq "later"} {
+        lassign [$pin_term getAvgXY] found x y
+        insert_buffer -load_pins [list $pin] -buffer_cell $clock_sram_delay_buffer -buffer_name sram_clock_delay \
+          -net_name sram_clock_delay -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      } elseif {$driver ne "" && [string match sram_clock_delay* [[$driver getInst] getName]]} {
+        puts "clock: [[$driver getInst] getName] taken out"
+        remove_clock_buffer [$driver getInst]
+      } else {
+        while 1 {
+          if {$driver eq ""} {
+            error "no clock gate ahead of $name"
+          }
+          set gate [$driver getInst]
+          if {[[$gate getMaster] getName] eq $clock_gate_cell} break
+          set net [[lindex [lmap iterm [$gate getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+          set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        }
+        set gate_input [$gate findITerm CLK]
+        set feeder [lindex [lmap iterm [[$gate_input getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set feeder_inputs [lmap iterm [[$feeder getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $feeder_inputs] != 1} {
+          error "$name can lead no further: [[$feeder getInst] getName] is no buffer"
+        }
+        $gate_input disconnect
+        $gate_input connect [[lindex $feeder_inputs 0] getNet]
+        puts "clock: [$gate getName] hung ahead of [[$feeder getInst] getName]"
+      }
+      eval $update
+    }
+  }
+}
+
+# whether the trees meet each other and every SRAM clock pin leads within the plan's range
+# The aim of the adjustments is narrower, but one delay buffer at an SRAM pin moves it by up to 0.2 ns once
+# routed, so holding the layout to the aim would only trade one side of it for the other.
+proc clocks_settled {sinks} {
+  global scan_clocks clock_balance_tolerance clock_sram_lead
+  lassign $clock_sram_lead lead_min lead_max
+  set means {}
+  foreach clock $scan_clocks {
+    lappend means [mean_register_arrival $sinks $clock slow]
+  }
+  set settled [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] <= $clock_balance_tolerance}]
+  foreach sink [dict get $sinks sram] {
+    lassign $sink clock pin
+    lassign [clock_arrival $pin slow] early late
+    set lead [expr {[mean_register_arrival $sinks $clock slow] - ($early + $late) / 2}]
+    if {$lead < $lead_min || $lead > $lead_max} {
+      set settled 0
+    }
+  }
+  return $settled
+}
