@@ -59,7 +59,7 @@
   "data": [
    "tests/cases/model_vectors"
   ],
-  "seconds": 21,
+  "seconds": 23,
   "plusargs": [
    "+test=workload",
    "+test=full48",
