@@ -15,6 +15,7 @@ CLOCK_GATE_MODELS = os.path.join(HERE, "clock_gate_cells.v")
 CHAINS = 8
 SCAN_FLOPS = re.compile(r"sg13g2_sdf")
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTERS = re.compile(r"sg13g2_inv_")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp")
 AND_GATES = re.compile(r"sg13g2_and\d")
 SHIFT_HIGH = {"scan_en", "scan_mode"}
@@ -218,49 +219,56 @@ def trace_chains(netlist, directions):
         return [nets[0] for pin, nets in pins.items()
                 if pin != skip and len(nets) == 1 and directions.get(master, {}).get(pin, "input") == "input"]
 
+    # the port behind buffers and inverters, and whether an odd number of inverters stands between
     def source_port(net):
+        inverted = False
         for _ in range(64):
             if net in netlist.ports:
-                return net
+                return net, inverted
             driver = drivers.get(net)
             if driver is None:
-                return None
+                return None, inverted
             name, pin = driver
             if name == "<assign>":
                 net = pin
             elif BUFFERS.match(master_of(name)):
                 net = netlist.instances[name][1]["A"][0]
+            elif INVERTERS.match(master_of(name)):
+                net = netlist.instances[name][1]["A"][0]
+                inverted = not inverted
             else:
-                return None
-        return None
+                return None, inverted
+        return None, inverted
 
     # An AND gate passes the chain when its other inputs are high in shift mode, as on a gated scan output.
+    # Timing repair puts inverter pairs on scan paths, so an inverter passes the chain with its polarity.
     def passes(name, pin):
         master = master_of(name)
-        if BUFFERS.match(master):
+        if BUFFERS.match(master) or INVERTERS.match(master):
             return True
         if AND_GATES.match(master):
-            return all(source_port(net) in SHIFT_HIGH for net in input_nets(name, pin))
+            return all(port in SHIFT_HIGH and not inverted
+                       for port, inverted in (source_port(net) for net in input_nets(name, pin)))
         return False
 
     def targets(net):
         found = []
-        queue = [net]
+        queue = [(net, False)]
         seen = set()
         while queue:
-            current = queue.pop()
+            current, inverted = queue.pop()
             if current in seen:
                 continue
             seen.add(current)
             if re.fullmatch(r"scan_out\[\d+\]", current):
-                found.append(current)
-            queue.extend(alias_targets.get(current, []))
+                found.append((current, inverted))
+            queue.extend((target, inverted) for target in alias_targets.get(current, []))
             for name, pin in loads.get(current, []):
                 master = master_of(name)
                 if SCAN_FLOPS.match(master) and pin == "SCD":
-                    found.append(name)
+                    found.append((name, inverted))
                 elif passes(name, pin) and output_net(name):
-                    queue.append(output_net(name))
+                    queue.append((output_net(name), inverted != bool(INVERTERS.match(master))))
         return found
 
     def clock_source(net):
@@ -296,9 +304,12 @@ def trace_chains(netlist, directions):
                 if not found:
                     problem = f"broken {where}: no scan input and no scan_out follows"
                 else:
-                    problem = f"forks {where} into {len(found)} loads ({', '.join(found[:3])})"
+                    problem = f"forks {where} into {len(found)} loads ({', '.join(name for name, _ in found[:3])})"
                 break
-            target = found[0]
+            target, inverted = found[0]
+            if inverted:
+                problem = f"inverts the pattern on the way to {target}"
+                break
             if target.startswith("scan_out["):
                 if target != f"scan_out[{index}]":
                     problem = f"ends at {target}"
