@@ -25,6 +25,7 @@ RTL_INCLUDES = $(call design_list,inc)
 include tools/tools.mk
 include mk/checks.mk
 include mk/ci.mk
+include mk/power.mk
 .DEFAULT_GOAL := all
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
@@ -33,7 +34,7 @@ FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/pdn.tcl flow/regions.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-test eqcheck ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-test equivalence ci-flow clean-flow FORCE
 .PHONY: cts route eco finish views clock-report clock-report-test picture power-sources signoff
 all: place
 
@@ -93,11 +94,11 @@ check-floorplan-test: $(FLOW_DIR)/place.def
 	done
 
 # placed netlist against the RTL
-eqcheck: $(FLOW_DIR)/place.def
-	$(call prove_equal,$(FLOW_DIR)/place.v,$(FLOW_DIR)/eqcheck,$(FLOW_DIR)/stages)
+equivalence: $(FLOW_DIR)/place.def
+	$(call prove_equal,$(FLOW_DIR)/place.v,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/stages)
 
 # what CI runs
-ci-flow: place check-floorplan check-floorplan-test early eqcheck
+ci-flow: place check-floorplan check-floorplan-test early equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.inputs
@@ -202,17 +203,19 @@ views: $(FLOW_DIR)/final.gds
 # the whole sign-off: rebuild to GDS, run the sign-off command and the project's own checks, and go on past
 # a failure so that every result is known
 SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; passed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; \
 	  if "$$@"; then passed="$$passed $$name"; else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
 	step layout $(MAKE) --no-print-directory finish; \
-	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -D flow_dir=$(FLOW_DIR) -D design_json=$(DESIGN_JSON); \
+	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(FLOW_DIR) -D design_json=$(DESIGN_JSON); \
 	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v; \
 	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v; \
 	step clock-report $(MAKE) --no-print-directory clock-report; \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-tm2 $(MAKE) --no-print-directory check-tm2; \
+	step power-ratio $(MAKE) --no-print-directory power-ratio; \
 	echo "signoff: passed:$${passed:- none}"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"

@@ -1,0 +1,69 @@
+# Enid-CHE idle-to-full power ratio
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+POWER_DIR := build/power
+POWER_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
+POWER_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+POWER_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+# The requirements take every target at the slow corner, the idle limit among them, so the ratio is judged there.
+# POWER_CORNER=typ gives the typical figures.
+POWER_CORNER ?= slow
+power_library_slow := slow_1p08V_125C
+power_library_typ := typ_1p20V_25C
+POWER_LIBRARY = $(power_library_$(POWER_CORNER))
+
+# the final netlist once the flow has written it, else the placed one
+POWER_NETLIST ?= $(if $(wildcard $(POWER_FLOW_DIR)/final.v),$(POWER_FLOW_DIR)/final.v,$(POWER_FLOW_DIR)/place.v)
+
+# sign-off's parasitics of the corner when they exist, else the flow's for the final netlist, else none
+power_signoff_spef = $(firstword $(wildcard build/signoff/$(TOP)/parasitics/$(POWER_CORNER)*.spef))
+power_flow_spef_slow := final_slow.spef
+power_flow_spef_typ := final.spef
+power_flow_spef = $(if $(filter %/final.v,$(POWER_NETLIST)),$(wildcard $(dir $(POWER_NETLIST))$(power_flow_spef_$(POWER_CORNER))))
+POWER_SPEF ?= $(or $(power_signoff_spef),$(power_flow_spef))
+
+POWER_OPTIONS = --jobs 4 --sdc constraints/func.sdc --corner $(POWER_CORNER) \
+  --liberty $(POWER_PLATFORM)/lib/sg13g2_stdcell_$(POWER_LIBRARY).lib \
+  $(foreach m,$(POWER_MACROS),--liberty $(POWER_PLATFORM)/lib/$(m)_$(POWER_LIBRARY).lib) \
+  --lef $(POWER_PLATFORM)/lef/sg13g2_tech.lef --lef $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(POWER_MACROS),--lef $(POWER_PLATFORM)/lef/$(m).lef) \
+  $(foreach m,$(POWER_MACROS),--model $(POWER_SRAM_MODELS)/$(m).v) \
+  --model $(POWER_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  --cell-model tests/scan_shift/clock_gate_cells.v
+
+.PHONY: power-ratio power-ratio-selftest
+
+power-ratio:
+	@test -n "$(POWER_LIBRARY)" || { echo "power_ratio: POWER_CORNER must be slow or typ"; exit 1; }
+	python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --work $(POWER_DIR)/ratio $(POWER_OPTIONS)
+
+# The full48 activity given as both runs must fail at 100%, and a missing idle activity must fail. Both take
+# the netlist and parasitics that the last ratio run simulated, which the activity belongs to.
+POWER_RUN_DIR := $(POWER_DIR)/ratio
+POWER_SELFTEST_SAIF := $(POWER_RUN_DIR)/full48.saif
+power_selftest_run = python3 scripts/power_ratio.py --netlist $(POWER_RUN_DIR)/netlist.v \
+  $(if $(wildcard $(POWER_RUN_DIR)/parasitics.spef),--spef $(POWER_RUN_DIR)/parasitics.spef) \
+  --work $(POWER_DIR)/selftest_$(1) $(POWER_OPTIONS) --full48-saif $(POWER_SELFTEST_SAIF) --idle-saif $(2) \
+  > $(POWER_DIR)/selftest_$(1).log 2>&1
+
+power-ratio-selftest:
+	@test -f $(POWER_SELFTEST_SAIF) || \
+	  { echo "power-ratio-selftest: FAIL, no full48 activity to test with, make power-ratio first"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	@echo "power-ratio-selftest: full48 activity as the idle run, expected to fail"
+	@if $(call power_selftest_run,same,$(POWER_SELFTEST_SAIF)); then \
+	  cat $(POWER_DIR)/selftest_same.log; echo "power-ratio-selftest: FAIL, equal activities passed"; exit 1; fi
+	@grep -E 'power_ratio: (idle standard-cell|FAIL)' $(POWER_DIR)/selftest_same.log
+	@grep -qF 'power_ratio: FAIL: the ratio 100.00% is over 15%' $(POWER_DIR)/selftest_same.log || \
+	  { echo "power-ratio-selftest: FAIL, equal activities did not fail on a ratio of 100%"; exit 1; }
+	@echo "power-ratio-selftest: missing idle activity, expected to fail"
+	@if $(call power_selftest_run,missing,$(POWER_DIR)/selftest_missing/idle.saif); then \
+	  cat $(POWER_DIR)/selftest_missing.log; echo "power-ratio-selftest: FAIL, a missing activity passed"; exit 1; fi
+	@grep -E 'power_ratio: FAIL' $(POWER_DIR)/selftest_missing.log
+	@grep -qF 'idle.saif is missing' $(POWER_DIR)/selftest_missing.log || \
+	  { echo "power-ratio-selftest: FAIL, the missing activity was not reported"; exit 1; }
+	@echo "power-ratio-selftest: passed"
