@@ -63,6 +63,12 @@ if {$core_width < $least_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $floorplan_aspect / $row_height) * $row_height}]
+
+# keep the frozen outline
+# The core was sized from the first synthesis and froze with the RTL, so later netlists keep it.
+if {[llength $floorplan_frozen_core]} {
+  lassign $floorplan_frozen_core core_width core_height
+}
 set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

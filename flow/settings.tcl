@@ -21,6 +21,8 @@ set route_clock_layers Metal2-TopMetal1
 # floorplan
 set floorplan_utilization 0.53
 set floorplan_aspect 1.4
+# core width and height (um) frozen with the RTL, from the first synthesis at N = 3
+set floorplan_frozen_core {2664.48 1905.12}
 set floorplan_core_margin 10.0
 set floorplan_history_gap_min 80.0
 set floorplan_coef_channel 340.0
