@@ -21,16 +21,17 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - serious
      - The low half waits in a staging register and the high-half write stores the whole word.
        The low half must be written first.
-     - ``coef_rewrite``: a filter is rewritten word by word while estimates use it, and every
-       estimate matches the old or the new word.
+     - ``coef``: filters are rewritten word by word while estimates use them, and every estimate
+       matches the old or the new word (753 estimates read a word as it changed).
    * - R2
      - With clamped windows each edge offset needs its own filter, and a mix of mode A and E
        streams needs more filters than the memory holds.
      - serious
      - Band edges and holes read the nearest written position with a one-bit edge case. Filters
        are a pool named by base and strides.
-     - ``filters``: two streams of different modes on different sets, one with shared classes;
-       the filter table in the specification.
+     - ``filters``: a mode A and a mode E stream on different sets, one with shared classes; the
+       filter table in the specification; ``model``: the model's vectors, with two mode E streams
+       sharing filters.
    * - R3
      - Unwritten history is read: the mode D hole at DC, rows never written after power-up or an
        enable, ring counts restarted over old pilots, a reused slot holding another stream's
@@ -38,48 +39,52 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - serious
      - The whole history is written to zero when the core reset ends and a stream's slots when it
        is enabled or its slots change. Holes and band edges read the nearest written position.
-     - ``edges`` (mode D across DC, a reused slot, first estimates of a newly enabled stream from a
-       random start state); the four-state simulation after reset.
+     - ``streams`` (mode D across DC, a reused slot, first estimates of a newly enabled stream from a
+       random start state); ``model``; the four-state simulation after reset (``make xcheck``).
    * - R4
      - One workload run cannot give both the rate figure and the full-load power: a paced run
        prints 4.09 M/s, a saturating one has 1.57 times the activity of the full load.
      - serious
      - Three runs: ``workload`` (rate, sign-off power), ``full48`` (full-load figure of the idle
        ratio), ``idle``.
-     - The three runs and the power script.
+     - The three runs and the power ratio script (``make power-ratio``).
    * - R5
      - A 160 um channel between the coefficient banks holds 62,800 um2, while the array,
        crossbar and coefficient registers need about 134,500 um2.
      - serious
      - The channel is derived from the first synthesis at 65% local density, about 340 um.
-     - First placement's density and congestion, and the alternative floorplan, in runs/.
+     - Records "Alternative floorplan" and "Placement regions" in runs/: density near the array,
+       global-route overflow and timing of both floorplans, and the regions that hold the array in
+       the channel.
    * - R6
      - An asynchronous reset assertion in mid-cycle reaches running neighbours: a half-cleared
        estimate, a dropped cell, a spurious coefficient write.
      - serious
      - Both edges of each reset pass through a synchronizer of its own clock, and every flip-flop
        takes the reset through its data input, so each change is timed as a normal path.
-     - ``resets``: each reset alone at every phase of a transfer on each port and between the
-       clocks; sign-off setup and hold.
+     - ``core_reset``, ``axi_reset``, ``both_resets``: each reset alone and both at their minimum
+       length from random start states, swept over the phases of transfers on each port and
+       between the clocks. Sign-off setup and hold time every reset path, since no flip-flop has an
+       asynchronous reset, so recovery and removal have nothing to check.
    * - R7
      - A coefficient write caught by a core reset is answered OKAY without landing, or never.
      - serious
      - The slave ends a pending core-side access with SLVERR as soon as it sees the core reset.
-     - ``resets``: core-side accesses started in each cycle around a core reset, each answered
-       within two ``axi_clk`` cycles of the reset being seen.
+     - ``core_reset``: core-side accesses started at every offset from -10 to +20 core cycles
+       around a core reset, each answered within its bound.
    * - R8
      - A cell outside the lattice, or a first slot plus slot count above 48, writes another
        stream's slot.
      - serious
      - The scheduler checks the position range; the slave refuses such a configuration with
        SLVERR.
-     - ``edges``: out-of-band carriers and an illegal configuration, with the neighbouring
-       stream's estimates unchanged.
+     - ``streams``: out-of-band carriers beside a neighbouring stream and twelve illegal
+       configurations, with the neighbour's estimates unchanged.
    * - R9
      - The unit estimates add up to 34,000 cells, which by the plan's own rule picks ``N`` = 3.
      - minor
      - The count measured at the first synthesis decides ``N``.
-     - Sizing run in runs/.
+     - Record "Sizing at the first synthesis" in runs/.
    * - R10
      - The locked cell ceiling of 64,000 was said to relax the size target.
      - not adopted
@@ -97,25 +102,28 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - serious
      - A slope change is applied between cells, and the stream's stored pilots are rotated by the
        ramp difference through the pilot rotator. Each cell carries its ramp to the output stage.
-     - ``slope``: a slope change on a live mode E stream with a full history.
+     - ``live``: slope changes on live streams with full histories, in all 17 mode and occupancy
+       cases.
    * - S2
      - Input delays written from the port edge ignore the clock's insertion delay, so input paths
        sign off with about 2.7 ns too much time.
      - serious
      - Every port budget counts from the mean register clock arrival (``at_mean_arrival``), which
        is where the chip's balanced neighbours launch and capture.
-     - Sign-off timing of the port paths after the clock tree.
+     - Sign-off timing of the port paths on the routed layout, and the constraint check of the
+       early and whole runs.
    * - S3
      - An AXI reset alone clears the register file asynchronously while the core reads it, at a
        moment that no timing check covers.
      - serious
      - No flip-flop uses an asynchronous clear. The register file and every other reset flip-flop
        are cleared through the data input, so setup and hold checks cover the change.
-     - ``resets`` (AXI reset alone in mid-traffic); sign-off timing.
+     - ``axi_reset`` (AXI reset alone in mid-traffic, all 48 streams read back); sign-off setup
+       and hold.
    * - S4
      - A cell stalled behind a low ``est_ready`` writes its old stream's pilot into a slot that
        was already cleared for another stream.
      - serious
      - A configuration change waits until every accepted cell has finished its history accesses,
        then clears and applies.
-     - ``backpressure``: reconfiguration with a cell waiting behind a low ``est_ready``.
+     - ``live``: reconfiguration with gain-reference cells waiting behind a low ``est_ready``.

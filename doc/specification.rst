@@ -324,8 +324,9 @@ Floorplan
 The outline is a rectangle of width to height 1.4:1. The history banks stand in two rows of three
 against the north and south core edges, with gaps of about 90 um. The north row (banks 0 to 2) is
 placed R0 with its pins facing south into the spine, and the south row (banks 3 to 5) MX with its
-pins facing north. Three banks and two gaps give a core width of 2,533 um, and two rows and a
-1,140 um spine a height of 1,813 um.
+pins facing north. The core is sized from the first synthesis at ``N`` = 3: 802,939 um2 of cells and
+1,883,882 um2 of macros at 53% give 5.08 mm2, 2,664 x 1,905 um at 1.4:1. That leaves gaps of
+156 um between the history banks and a spine 1,232 um high. The outline is frozen with the RTL.
 
 The coefficient banks stand at the centre of the spine, bank 0 (R0) above bank 1 (MX), with their
 pins facing each other across a channel that holds the MAC array, the crossbar and the coefficient
@@ -334,22 +335,35 @@ of the spine, with the input registers at the west pins. The output stage lies i
 with its registers at the east pins. The AXI slave and register file lie under the north gap between
 banks 0 and 1, where the AXI, clock and reset pins enter. The scan pins enter through the south gap
 between banks 3 and 4. Read-capture and per-bank address and data registers lie along each macro's
-pin edge. Every macro has a halo of at least 40 um, and no logic stands between a macro and the
-core edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the block.
+pin edge, held there by placement regions cut by pin position, so that every capture register
+stands over the DOUT pin it captures. A region in the channel holds the MAC array, the column
+operand registers and the coefficient word. Every macro has a halo of at least 40 um, and no logic
+stands between a macro and the core edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the block.
 
 Power grid and clock tree
 -------------------------
 
-Metal1 rails run in the rows, Metal5 straps over the spine and across every SRAM (crossing its
-Metal4 supply pins), and TopMetal1 straps over the whole core as the block's supply pins. The chip
-grid feeds them from TopMetal2 at each crossing. The static drop is at most 3% on VDD and on VSS.
+Metal1 rails run in the rows, and TopMetal1 straps (2.2 um, a VDD and VSS pair every 75.6 um) run
+over the whole core as the block's supply pins, joined to the rails directly. Metal5 straps run
+across every SRAM, crossing its Metal4 supply pins, and join the TopMetal1 straps. The chip grid
+feeds the TopMetal1 straps from TopMetal2 at each crossing. The static drop is at most 3% on VDD
+and on VSS.
 
-Both clock trees are rooted at the north gap and reach the spine's centre on a trunk. Each unit has
-its own clock gate near the trunk, and the register groups with an enable have their own gates, so
-that with every stream disabled and the AXI port polling only the trunks, the skid buffer, the AXI
-front end and the synchronizers are clocked. Insertion delay is at most 2.7 ns at the slow corner
-on both clocks, and the two trees are balanced to each other. The SRAM clock pins branch early for
-the useful skew above.
+The plan also put Metal5 straps over the spine. Straps parallel to the rails can feed only the
+rail under them, and straps on the rails need Metal1 to Metal5 via stacks along whole rows, which
+block the vertical routing. Straps between the rails, joined to TopMetal1 only, do work, but they
+carry no current that TopMetal1 does not, and they cost placement 34 more tracks of overflow. The
+spine therefore has none. The drop on the grid without them is under 0.2% (see the run records).
+
+Both clock trees are rooted at the north gap, where every clock port gets a buffer. The unit clock
+gates stand on a trunk from the north gap to the centre of the coefficient channel, and the
+register file's gates stand beside their registers, so that with every stream disabled and the
+AXI port polling only the trunks, the skid buffer, the AXI front end and the synchronizers are
+clocked. The tree aims at 150 ps of slew at the slow corner, which keeps the insertion delay under
+2.7 ns on both clocks. A chain of buffers at the root of the earlier tree balances the two trees to
+each other, since paths between them are timed. Each SRAM clock pin is brought 0.5 to 0.7 ns ahead
+of the mean register arrival by a delay buffer at the pin or by hanging its clock gate one level
+earlier.
 
 Scan
 ----

@@ -1,0 +1,110 @@
+Runs
+====
+
+Every run that decided something, newest last. Times are UTC on 2026-12-25. Slack is at the slow
+corner and hold at the fast corner; a dash means the stage does not give the figure. Placement
+runs have ideal clocks. Overflow is the global route's, in tracks. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 9 9 9 9 8 12 16
+
+   * - time
+     - run
+     - inputs
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 13:50
+     - place, ``N`` = 4
+     - before 17eddaa
+     - placement
+     - -0.911
+     - -11.40
+     - -
+     - 41
+     - -
+     - 983,358
+     - first placement
+   * - 13:58
+     - place, ``N`` = 3, synthesis margin
+     - d518bfb
+     - placement
+     - -0.428
+     - -1.93
+     - -
+     - 3
+     - -
+     - 969,868
+     - first placement
+   * - 14:05
+     - alternative floorplan
+     - 35ee266
+     - global route
+     - -0.533
+     - -11.33
+     - -
+     - 1,115
+     - -
+     - 969,868
+     - alternative floorplan
+   * - 14:05 to 14:12
+     - synthesis, ``N`` = 3, 4, 5
+     - 35ee266
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sizing
+   * - 14:34
+     - regions, timing-driven
+     - 02ecb8d and the change
+     - global route
+     - +1.142
+     - 0
+     - -
+     - 17
+     - -
+     - -
+     - placement regions
+   * - 14:36
+     - first routed layout
+     - 35ee266 and the flow to GDS
+     - final
+     - +0.714
+     - 0
+     - +0.075
+     - 1
+     - 0
+     - 1,011,751
+     - clock trees and routing
+   * - 14:34 to 15:00
+     - whole sign-off on the 14:36 layout
+     - as above
+     - sign-off
+     - +0.723
+     - 0
+     - +0.090
+     - -
+     - 0
+     - 1,011,751
+     - whole sign-off
+   * - 15:17
+     - regions, 150 ps clock slew aim
+     - 8ab9306
+     - final
+     - +1.402
+     - 0
+     - +0.050
+     - 202
+     - 0
+     - 1,020,293
+     - clock trees and routing
