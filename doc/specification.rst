@@ -372,3 +372,10 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) and every clock gate 
 driven by ``scan_en`` (``sg13g2_slgcp_1``). There are eight chains, balanced within each clock, none
 mixing the two clocks and none ending on a synchronizer's first stage. The scan ports stand in the
 RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 17eddaa. The whole sign-off run on the routed layout asked for no RTL
+change: every later fix was in the testbench, the constraints or the layout flow. A later RTL
+change must cite the report, review finding or failing test that calls for it.

@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/enid_che.toml
 CI_DIR := build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-checks ci-selftests
 
