@@ -108,3 +108,14 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - 0
      - 1,020,293
      - clock trees and routing
+   * - 15:45 to 16:05
+     - whole sign-off with regions, ``--record``
+     - 1a407b9
+     - sign-off
+     - +1.494
+     - 0
+     - +0.054
+     - -
+     - 0
+     - 1,020,155
+     - whole sign-off
