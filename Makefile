@@ -29,9 +29,9 @@ include mk/power.mk
 .DEFAULT_GOAL := all
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
-# the floorplan; FLOORPLAN_SCRIPT selects the alternative that was judged against it
-FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl flow/pdn.tcl flow/regions.tcl
+# the floorplan; FLOORPLAN_ARRANGEMENT=side_by_side builds the alternative that was judged against it
+FLOORPLAN_ARRANGEMENT ?= stacked
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/regions.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-test equivalence ci-flow clean-flow FORCE
@@ -58,9 +58,9 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 # floorplan, scan swap and power grid
 floorplan: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/synth.v FORCE
-	$(call content_stamp,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) tools/tools.mk,$(THREADS))
+	$(call content_stamp,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) tools/tools.mk,$(THREADS) $(FLOORPLAN_ARRANGEMENT))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
-	$(call layout_step,$(FLOORPLAN_SCRIPT),$(FLOW_DIR)/synth.v,$(FLOW_DIR)/floorplan)
+	FLOORPLAN_ARRANGEMENT=$(FLOORPLAN_ARRANGEMENT) $(call layout_step,flow/floorplan.tcl,$(FLOW_DIR)/synth.v,$(FLOW_DIR)/floorplan)
 
 # global placement, scan stitching and detailed placement
 place: $(FLOW_DIR)/place.def

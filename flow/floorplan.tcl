@@ -100,15 +100,32 @@ foreach {row orientation y} [list north R0 $north_y south MX $south_y] {
   }
 }
 
-# stack the coefficient banks at the spine centre, pins facing across the channel
-set coef_x [expr {$margin_x + ($core_width - $coef_width) / 2}]
-set centre_y [expr {$margin_y + $core_height / 2}]
-set upper_y [expr {$centre_y + $floorplan_coef_channel / 2}]
-set lower_y [expr {$centre_y - $floorplan_coef_channel / 2 - $coef_height}]
-foreach {position orientation y} [list upper R0 $upper_y lower MX $lower_y] {
-  set inst [dict get $coef [dict get $floorplan_coef_stack $position]]
-  $inst setOrient $orientation
-  $inst setLocation [expr {round([snap $coef_x $grid] * $dbu)}] [expr {round([snap $y $grid] * $dbu)}]
+# place the coefficient banks
+# The stack is the plan's floorplan. Side by side is the alternative it was judged against, which
+# FLOORPLAN_ARRANGEMENT=side_by_side builds again.
+if {$floorplan_coef_arrangement eq "side_by_side"} {
+  # set the coefficient banks side by side at the spine centre, pins facing south onto the array
+  # Their pin edge stays where the upper bank of the stack has it, and the gap between them is as wide as the
+  # history rows' gaps, so that the buses of history bank 1 can pass between them on Metal2 to Metal4.
+  set coef_gap $gap
+  set centre_x [expr {$margin_x + $core_width / 2}]
+  set coef_y [expr {$margin_y + $core_height / 2 + $floorplan_coef_channel / 2}]
+  foreach {bank x} [list 0 [expr {$centre_x - $coef_gap / 2 - $coef_width}] 1 [expr {$centre_x + $coef_gap / 2}]] {
+    set inst [dict get $coef $bank]
+    $inst setOrient R0
+    $inst setLocation [expr {round([snap $x $grid] * $dbu)}] [expr {round([snap $coef_y $grid] * $dbu)}]
+  }
+} else {
+  # stack the coefficient banks at the spine centre, pins facing across the channel
+  set coef_x [expr {$margin_x + ($core_width - $coef_width) / 2}]
+  set centre_y [expr {$margin_y + $core_height / 2}]
+  set upper_y [expr {$centre_y + $floorplan_coef_channel / 2}]
+  set lower_y [expr {$centre_y - $floorplan_coef_channel / 2 - $coef_height}]
+  foreach {position orientation y} [list upper R0 $upper_y lower MX $lower_y] {
+    set inst [dict get $coef [dict get $floorplan_coef_stack $position]]
+    $inst setOrient $orientation
+    $inst setLocation [expr {round([snap $coef_x $grid] * $dbu)}] [expr {round([snap $y $grid] * $dbu)}]
+  }
 }
 
 # keep cells out of the halos
@@ -175,7 +192,10 @@ read_constraints
 source flow/pdn.tcl
 
 # fence the wrappers, the array and the crossbar
-source flow/regions.tcl
+# The regions follow the stack's channel, so the alternative goes without them.
+if {$floorplan_coef_arrangement eq "stacked"} {
+  source flow/regions.tcl
+}
 
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def

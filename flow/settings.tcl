@@ -29,6 +29,11 @@ set floorplan_coef_channel 340.0
 set floorplan_halo 40.0
 set floorplan_history_rows {north {0 1 2} south {3 4 5}}
 set floorplan_coef_stack {upper 0 lower 1}
+# stacked (the plan) or side_by_side (the judged alternative)
+set floorplan_coef_arrangement stacked
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)]} {
+  set floorplan_coef_arrangement $::env(FLOORPLAN_ARRANGEMENT)
+}
 set floorplan_pin_layers {horizontal {Metal3} vertical {Metal2 Metal4}}
 set floorplan_north_pin_gap {0 1}
 set floorplan_south_pin_gap {3 4}

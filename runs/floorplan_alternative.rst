@@ -8,14 +8,15 @@ finding R5). Before the floorplan is frozen it is judged at global route against
 both coefficient banks side by side, both R0 with their pins facing south, and the array below
 them.
 
-The alternative is ``flow/floorplan_alt.tcl``. It is the plan's script with only the coefficient
-banks moved. Their pin edge stays where the upper bank of the stack has it (y = 1133.9 um), bank 0
+The alternative was a copy of the plan's floorplan script with only the coefficient banks moved.
+That placement now stands in ``flow/floorplan.tcl`` itself, selected by
+``FLOORPLAN_ARRANGEMENT=side_by_side``, and the copy is gone. Their pin edge stays where the upper bank of the stack has it (y = 1133.9 um), bank 0
 stands west and bank 1 east of the core's centre line, and the gap between them is 155.5 um, as
 wide as the gaps of the history rows, so that the read bus of history bank 1 can pass between them
 below Metal5. The history rows, halos, pins, power grid and placement settings are those of the
 plan. You can rebuild it with::
 
-   make place FLOW_DIR=build/flow_alt FLOORPLAN_SCRIPT=flow/floorplan_alt.tcl THREADS=4
+   make place FLOW_DIR=build/flow_alt FLOORPLAN_ARRANGEMENT=side_by_side THREADS=4
 
 Both runs used the synthesized netlist of commit 35ee266 at ``N`` = 3 (52,272 cells), which was
 copied into each folder, so synthesis was not repeated. The plan's floorplan was placed again in
