@@ -119,6 +119,16 @@ setup at global route where the alternative misses by 0.53 ns, and uses 6.5% les
 alternative shortens the crossbar's wires by 15% and packs the array a little tighter, which does
 not make up for a crowded centre gap that every north to south route must share.
 
+Rebuilt with the later placement
+--------------------------------
+
+Placement later became timing-driven, and the stack gained placement regions (see the placement
+regions record). The alternative, rebuilt at 16:31 at commit bb5daa0
+(``make place FLOW_DIR=build/flow_alt2 FLOORPLAN_ARRANGEMENT=side_by_side``),
+placed with +1.047 ns of setup slack and 205 tracks of global-route overflow, against +0.020 ns
+and 14 tracks for the stack with its regions (run of 16:26). The overflow still decides for the
+stack.
+
 Not checked
 -----------
 

@@ -119,3 +119,14 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - 0
      - 1,020,155
      - whole sign-off
+   * - 16:31
+     - alternative floorplan, timing-driven placement
+     - bb5daa0
+     - global route
+     - +1.047
+     - 0
+     - -
+     - 205
+     - -
+     - 968,142
+     - alternative floorplan
