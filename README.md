@@ -14,7 +14,8 @@ filter class. It runs at 103 MHz at the slow corner (1.08 V, 125 C), with an AXI
 The block is signed off: the whole run of `signoff run signoff/enid_che.toml` on the routed
 layout ended in `SIGNOFF PASS` (29 checks passed), and the project's own sign-off scripts passed.
 Figures are from the whole sign-off run of 16:05 UTC on 2026-12-25 (`make signoff`, layout of
-the flow at commit 1a407b9, RTL frozen at 17eddaa), unless the row names another run. The slow
+the flow at commit 1a407b9, RTL frozen at 17eddaa), unless the row names another run. The flow at
+commit bb5daa0 rebuilt the same layout (same slack, insertion delays and area, run of 16:29). The slow
 corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V, -40 C) too.
 
 | target | required | measured | run |
@@ -53,17 +54,16 @@ Open items, none of which holds up the sign-off:
   integration notes assume. DRC ran without the kit's extra rules and without the density check,
   as the sign-off command allows above 10,000 cells, and treats the SRAMs as black boxes.
 - Three mutants survive in the general draw and one in control logic. Two only change a clock
-  gate's enable, which no functional check can see, and two cannot be reached (see the
-  testbench's record in runs/).
+  gate's enable, which no functional check can see, and two cannot be reached (see the mutants
+  record in runs/).
 
 ## Documents
 
-- [Specification](doc/specification.rst): the design, its pipeline, memories, floorplan and clocking.
-- [Interface](doc/interface.rst): ports, fields, registers, resets and ordering, as you verify them.
-- [Integration notes](doc/integration.rst): views, pins, budgets, supplies and test access.
-- [Design review](doc/design_review.rst): the review findings and the tests that cover them.
-- [Runs](runs/runs.rst): every deciding run, with its figures.
-- [Tools](tools/README.rst): which tool runs each step, and their versions.
+The documents stand in doc/: the Enid-CHE specification (the design, its pipeline, memories,
+floorplan and clocking), the Enid-CHE interface document (ports, registers, resets and ordering,
+as you verify them), the integration notes (views, pins, budgets, supplies and test access) and the
+design review table. runs/ holds the table of runs and a record of each run that decided
+something. tools/ says which tool runs each step, with its version.
 
 ## Building and testing
 
