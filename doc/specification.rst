@@ -6,8 +6,8 @@ streams (24 channels on each of two diversity antennas) from the OFDM demodulato
 of the gain-reference pilots of each stream, and computes for each cell a complex channel estimate
 with a real 4 x 16 interpolation filter over that history. An echo-spread tracker picks each
 stream's filter class. The block is one flat hard macro on IHP SG13G2, named ``enid_che`` as RTL
-top module, sign-off level and layout, with about 32,000 standard cells and eight SRAM macros. It
-runs at 103 MHz at the slow corner (1.08 V, 125 C).
+top module, sign-off level and layout, with 52,264 standard cells at ``N`` = 3 (planned at about
+32,000) and eight SRAM macros. It runs at 103 MHz at the slow corner (1.08 V, 125 C).
 
 What you see at the ports and in the registers is defined in the Enid-CHE interface document. This
 document gives the design behind it, its sizes and its margins.
@@ -322,7 +322,7 @@ Floorplan
 ---------
 
 The outline is a rectangle of width to height 1.4:1. The history banks stand in two rows of three
-against the north and south core edges, with gaps of about 90 um. The north row (banks 0 to 2) is
+against the north and south core edges, with gaps of 156 um. The north row (banks 0 to 2) is
 placed R0 with its pins facing south into the spine, and the south row (banks 3 to 5) MX with its
 pins facing north. The core is sized from the first synthesis at ``N`` = 3: 802,939 um2 of cells and
 1,883,882 um2 of macros at 53% give 5.08 mm2, 2,664 x 1,905 um at 1.4:1. That leaves gaps of
