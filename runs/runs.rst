@@ -130,3 +130,14 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - -
      - 968,142
      - alternative floorplan
+   * - 16:40 to 17:05
+     - whole sign-off, ``--record``
+     - 57d9c19
+     - sign-off
+     - +1.494
+     - 0
+     - +0.054
+     - -
+     - 0
+     - 1,020,155
+     - whole sign-off

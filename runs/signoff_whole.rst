@@ -3,7 +3,7 @@ Whole sign-off
 
 The whole sign-off (``make signoff``) rebuilds the layout, runs ``signoff run
 signoff/enid_che.toml`` with every check, both modes and every corner, and then the project's own
-scripts. It was run twice on 2026-12-25.
+scripts. It was run three times on 2026-12-25.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,10 @@ scripts. It was run twice on 2026-12-25.
      - structure, crossings, gatesim, mutants, record
    * - 15:45 to 16:05, ``build/so_full2``, with ``--record``
      - final of the flow at commit 1a407b9, with the regions
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - 16:40 to 17:05, ``build/so_full3``, with ``--record``
+     - final of the flow at commit 57d9c19
      - SIGNOFF PASS, 29 passed
      - none
 
@@ -68,7 +72,9 @@ Other figures: IR drop 0.13% on the 665 VDD and 684 VSS feed points, power 28.3 
 run, clock-pin slew 90 ps, 100% of lines and 99.5% of branches covered. The own scripts that
 followed all passed: the four-state simulation on the RTL and the final netlist, the scan shift of
 all eight chains of the final netlist, the clock report (insertion 2.636 and 2.485 ns), the
-floorplan check and the TopMetal2 check. The power ratio ran apart from it (see the README).
+floorplan check and the TopMetal2 check. The power ratio ran apart from it in the first passing run
+and inside the third (idle 0.961 mW against 18.12 mW, 5.3%). The third run's figures equal the
+second's to the last digit, and runs/signoff.csv did not change.
 
 What the run leaves out
 -----------------------

@@ -13,10 +13,10 @@ filter class. It runs at 103 MHz at the slow corner (1.08 V, 125 C), with an AXI
 
 The block is signed off: the whole run of `signoff run signoff/enid_che.toml` on the routed
 layout ended in `SIGNOFF PASS` (29 checks passed), and the project's own sign-off scripts passed.
-Figures are from the whole sign-off run of 16:05 UTC on 2026-12-25 (`make signoff`, layout of
-the flow at commit 1a407b9, RTL frozen at 17eddaa), unless the row names another run. The flow at
-commit bb5daa0 rebuilt the same layout (same slack, insertion delays and area, run of 16:29). The slow
-corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V, -40 C) too.
+Figures are from the whole sign-off run of 16:40 to 17:05 UTC on 2026-12-25 (`make signoff` at
+commit 57d9c19, RTL frozen at 17eddaa), which gave exactly the figures of the first passing run
+at 16:05, unless the row names another run. The slow corner is 1.08 V, 125 C, and hold is judged
+at the fast corner (1.32 V, -40 C) too.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
@@ -29,10 +29,10 @@ corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V, -40 C) t
 | AXI4-Lite, north | 9.7 ns each way | met | whole sign-off |
 | outline | about 1.4:1 | core 2,664 x 1,905 um (1.40:1), die 2,685 x 1,928 um | whole sign-off |
 | starting utilization | 53% | 53.0% at the floorplan, 57.2% routed | sizing record, whole sign-off |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | `make check-tm2` in `make signoff` |
+| layers | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | `make check-tm2` inside the whole sign-off run |
 | static IR drop | 3% per rail | 0.13%, fed at the assumed chip grid | whole sign-off |
-| insertion delay | at most 2.7 ns, both clocks | clk 2.636 ns, axi_clk 2.485 ns, 0.006 ns apart | `make clock-report` in `make signoff` |
-| idle power | at most 15% of the full-load figure | 0.961 mW against 18.12 mW, 5.3% (standard cells, slow corner, every pin annotated) | `make power-ratio`, 16:10 UTC, final netlist of the whole sign-off run with the flow's parasitics |
+| insertion delay | at most 2.7 ns, both clocks | clk 2.636 ns, axi_clk 2.485 ns, 0.006 ns apart | `make clock-report` inside the whole sign-off run |
+| idle power | at most 15% of the full-load figure | 0.961 mW against 18.12 mW, 5.3% (standard cells, slow corner, every pin annotated) | `make power-ratio` inside the whole sign-off run, final netlist with the flow's slow-corner parasitics |
 | estimate rate | at least 4.1 M/s | 4.669 M/s | testbench `workload` run, whole sign-off |
 | size | about 32,000 cells, eight SRAM macros | 52,264 cells (48,295 without buffers and ties), eight SRAMs | whole sign-off; sizing record |
 | coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | whole sign-off |
