@@ -130,7 +130,7 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - -
      - 968,142
      - alternative floorplan
-   * - 16:38 to 17:01
+   * - 16:38 to 17:00
      - whole sign-off, ``--record``
      - 57d9c19
      - sign-off

@@ -20,7 +20,7 @@ scripts. It was run three times on 2026-12-25.
      - final of the flow at commit 1a407b9, with the regions
      - SIGNOFF PASS, 29 passed
      - none
-   * - 16:38 to 17:01, ``build/so_full3``, with ``--record``
+   * - 16:38 to 17:00, ``build/so_full3``, with ``--record``
      - final of the flow at commit 57d9c19
      - SIGNOFF PASS, 29 passed
      - none

@@ -13,7 +13,7 @@ filter class. It runs at 103 MHz at the slow corner (1.08 V, 125 C), with an AXI
 
 The block is signed off: the whole run of `signoff run signoff/enid_che.toml` on the routed
 layout ended in `SIGNOFF PASS` (29 checks passed), and the project's own sign-off scripts passed.
-Figures are from the whole sign-off run of 16:38 to 17:01 UTC on 2026-12-25 (`make signoff` at
+Figures are from the whole sign-off run of 16:38 to 17:00 UTC on 2026-12-25 (`make signoff` at
 commit 57d9c19, RTL frozen at 17eddaa), which gave exactly the figures of the first passing run
 at 16:05, unless the row names another run. The slow corner is 1.08 V, 125 C, and hold is judged
 at the fast corner (1.32 V, -40 C) too.
