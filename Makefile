@@ -26,6 +26,7 @@ include tools/tools.mk
 include mk/checks.mk
 include mk/ci.mk
 include mk/power.mk
+include mk/drc_full.mk
 .DEFAULT_GOAL := all
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
