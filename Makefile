@@ -27,6 +27,7 @@ include mk/checks.mk
 include mk/ci.mk
 include mk/power.mk
 include mk/drc_full.mk
+include mk/views.mk
 .DEFAULT_GOAL := all
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
@@ -183,23 +184,6 @@ doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	  openroad -exit -no_splash -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || \
 	  { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
-
-# hand-off views: GDS, abstract, timing views of both corners, netlist, parasitics and constraints
-VIEWS_DIR := build/views
-views: $(FLOW_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/timing_model.sdc
-	VIEW_CORNER=slow VIEW_LIBRARY=slow_1p08V_125C VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc VIEW_SPEF=$(FLOW_DIR)/final_slow.spef \
-	  $(call layout_step,flow/views.tcl,$(FLOW_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_slow_1p08V_125C)
-	VIEW_CORNER=fast VIEW_LIBRARY=fast_1p32V_m40C VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc VIEW_SPEF=$(FLOW_DIR)/final_fast.spef \
-	  $(call layout_step,flow/views.tcl,$(FLOW_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C)
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(FLOW_DIR)/final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef
-	cp $(FLOW_DIR)/final_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
-	@ls -l $(VIEWS_DIR)
 
 # the whole sign-off: rebuild to GDS, run the sign-off command and the project's own checks, and go on past
 # a failure so that every result is known
