@@ -6,16 +6,17 @@ channel estimate for every cell of an enabled stream. This document gives what y
 ports and in the registers, fully enough to verify the block from it. The design behind it is in
 the Enid-CHE specification.
 
-The block has one sizing parameter, the number of MAC columns ``N``. This release is built with
-the value given in the ``ID`` register. An estimate takes ``W`` read cycles, where ``W`` is
-``ceil(64 / N)`` rounded up to an even number (22, 16 and 14 for ``N`` = 3, 4 and 5).
+The block has one sizing parameter, the number of MAC columns ``N``. An estimate takes ``W`` read
+cycles, where ``W`` is ``ceil(64 / N)`` rounded up to an even number (22, 16 and 14 for ``N`` = 3, 4
+and 5). This release is built with ``N`` = 3, so ``W`` is 22 and ``ID`` reads 0x454E1603. Cycle
+counts in this document are core (``clk``) cycles unless they name ``axi_clk``.
 
 Ports
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 60
+   :widths: 30 8 10 52
 
    * - port
      - dir
@@ -45,21 +46,42 @@ Ports
      - out, in, out
      - ``clk``
      - estimate output stream (east edge)
-   * - ``s_axi_*``
-     - 
+   * - ``s_axi_awaddr[13:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
      - ``axi_clk``
-     - AXI4-Lite slave, 14-bit byte address, 32-bit data, write strobes, no PROT (north edge)
+     - AXI4-Lite write address, byte address (north edge)
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - ``axi_clk``
+     - write data and strobes
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - ``axi_clk``
+     - write response
+   * - ``s_axi_araddr[13:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - ``axi_clk``
+     - read address, byte address
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - ``axi_clk``
+     - read data and response
    * - ``scan_en``, ``scan_mode``
      - in
      -
-     - scan shift enable and test mode; both 0 in functional use
+     - scan shift enable and test mode, both 0 in functional use
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - both
-     - eight scan chains (south edge)
+     - eight scan chains (south edge). While ``scan_en`` is 0, ``scan_in`` may toggle and is ignored,
+       and ``scan_out`` stays 0.
 
-Both streams use the usual valid/ready handshake: a transfer happens at a rising ``clk`` edge where
-valid and ready are both high. ``cell_ready`` and ``est_valid`` come straight from registers.
+The AXI port has no PROT signals. Both streams use the usual valid/ready handshake: a transfer
+happens at a rising ``clk`` edge where valid and ready are both high. Every output comes straight
+from a register. Once ``est_valid`` is high it stays high, with ``est_data`` unchanged, until
+``est_ready`` takes the estimate, except in a reset. ``cell_ready`` can rise and fall without a
+transfer. ``est_data`` and ``s_axi_rdata`` carry no meaning while their valid is low. After the first
+reset of each domain no control output (ready, valid or response code) is unknown.
 
 Cell word
 ~~~~~~~~~
@@ -79,7 +101,7 @@ Cell word
      - quadrature value, two's complement
    * - 37:32
      - ``stream``
-     - stream 0 to 47; 48 to 63 are treated as a disabled stream
+     - stream 0 to 47 (48 to 63 are treated as a disabled stream)
    * - 45:38
      - ``symbol``
      - symbol index within the transmission frame
@@ -88,7 +110,7 @@ Cell word
      - carrier index ``k``, two's complement (-512 to 511)
    * - 59:56
      - ``type``
-     - cell type: 1 is a gain reference; every other value is a cell without a known value
+     - cell type, where 1 is a gain reference and every other value a cell without a known value
    * - 69:60
      - ``phase``
      - reference phase of a gain reference, in units of 1/1024 turn
@@ -270,76 +292,192 @@ cell's own pilot, the candidate class is 0 if ``2 * R_3 >= E``, else 1 if ``2 * 
 
 So a class changes after four consistent symbols and never after three.
 
+The tracker keeps one set of sums for the whole block, not one a stream, so the demodulator's rule
+that streams interleave only between symbols matters here. Pilots of another stream's cells that come
+between a symbol's ``first`` and ``last`` cells enter that symbol's sums, and a cell with ``first``
+set restarts the sums whatever its stream. The reference model keeps the sums per stream, so it
+agrees with the block only while the rule holds.
+
+
 Timing and throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
-An estimate takes ``W`` cycles of the MAC array, and a gain reference one more cycle for its
-pilot write. The block starts an estimate only when the four-entry output FIFO can take every
-estimate in flight, so a low ``est_ready`` stops the estimates and then ``cell_ready``, never a
-half-done estimate. At ``N`` = 4 the peak rate is 6.44 M estimates a second.
+An estimate takes ``W`` cycles of the MAC array, and a gain reference inside its lattice one more
+cycle for its pilot write. The peak rate is therefore one estimate every 22 core cycles at ``N`` = 3.
+The block starts an estimate only when the four-entry output FIFO can take every estimate in
+flight, so a low ``est_ready`` stops the estimates and then ``cell_ready``, never a half-done
+estimate. The block holds at most eight cells of enabled streams whose estimates have not left
+(four estimates in flight and four cells waiting). With ``est_ready`` low from an empty block it
+takes eight such cells and then keeps ``cell_ready`` low until an estimate is taken. No cell and no
+estimate is lost to backpressure.
 
 Registers
 ---------
 
-The AXI4-Lite slave handles one access at a time. A write whose address and data have both
-arrived goes before a waiting read. Every write must have all four strobes set. The two low
-address bits are ignored. ``OKAY`` is 0 and ``SLVERR`` is 2 on ``BRESP`` and ``RRESP``.
+The AXI4-Lite slave serves one access at a time. Addresses are byte addresses of 32-bit registers,
+and the two low address bits are ignored. Every write must have all four strobes set. ``OKAY`` is 0
+and ``SLVERR`` is 2 on ``BRESP`` and ``RRESP``, and a response with ``SLVERR`` carries zero read data.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 10 56
+   :widths: 16 18 12 54
 
    * - address
      - name
      - access
-     - content
+     - reset value
    * - 0x0000
      - ``ID``
      - RO
-     - 0x454E0000 + ``W`` * 256 + ``N``
+     - 0x454E0000 + ``W`` * 256 + ``N``, a constant
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0 ``CORE_RESET``: the core is in reset; bit 1 ``BUSY``: the core is in reset, the
-       history is being initialised or a configuration is being applied
+     - 0x3 during a core reset, 0x2 while the history is initialised after either reset, then 0
    * - 0x0008
      - ``DROPPED``
      - RO, core
-     - bits 15:0, cells of disabled streams, saturating at 0xFFFF
+     - 0 after either reset
    * - 0x000C
      - ``OUTSIDE``
      - RO, core
-     - bits 15:0, cells outside their lattice, saturating at 0xFFFF
+     - 0 after either reset
    * - 0x0100 + 16 s
      - ``STREAM_CFG`` (stream ``s``)
      - RW, core
-     - bit 0 ``ENABLE``, bits 3:1 ``MODE``, bits 6:4 ``OCCUPANCY``, bits 13:8 ``FIRST_SLOT``,
-       bits 18:16 ``SLOT_COUNT``, bits 31:22 ``SLOPE`` (two's complement, 1/1024 turn a carrier)
+     - 0 after an AXI reset, kept through a core reset
    * - 0x0104 + 16 s
      - ``STREAM_FILTER``
      - RW, core
-     - bits 6:0 ``BASE``, bits 14:8 ``CLASS_STRIDE``, bits 22:16 ``EDGE_STRIDE``, bit 24
-       ``OVERRIDE``, bits 27:26 ``OVERRIDE_CLASS``
+     - 0 after an AXI reset, kept through a core reset
    * - 0x0108 + 16 s
      - ``STREAM_STATUS``
      - RO, core
-     - bits 1:0 ``class``, bits 3:2 ``candidate``, bits 6:4 ``count``, bits 9:8 ``ring``
+     - 0 after either reset and after a clear of the stream
    * - 0x2000 + 8 a
      - ``COEF_LOW`` (word ``a``)
-     - RW
-     - write: bits 31:0 of word ``a`` go to the staging register; read: bits 31:0 of word ``a``
-       (core)
+     - RW, core read
+     - The word is never reset. The staging register is 0 after an AXI reset and is kept through a
+       core reset.
    * - 0x2004 + 8 a
      - ``COEF_HIGH`` (word ``a``)
      - RW, core
-     - write: stores bits 63:32 from the write and bits 31:0 from the staging register into word
-       ``a`` at once; read: bits 63:32 of word ``a``
+     - The word is never reset.
 
-Stream ``s`` runs from 0 to 47 and word ``a`` from 0 to 1023. Unlisted bits read as zero and are
-ignored on writes. Every register resets to zero. A response with ``SLVERR`` carries zero read
-data. Accesses marked "core" are served by the core
-and take a few cycles. Any other address, a write to a read-only register and a write with a strobe
-low are answered with ``SLVERR`` and have no effect.
+Stream ``s`` runs from 0 to 47 and word ``a`` from 0 to 1023. An access marked "core" is refused
+with ``SLVERR`` and has no effect while the slave sees a core reset (see `Resets`_). That covers
+every access except an ``ID`` or ``STATUS`` read, a ``COEF_LOW`` write and an access that is refused
+anyway. The register file and the coefficient memory are unknown after power-up. The register file
+is defined after the first AXI reset, and a coefficient word once it has been written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 20 52
+
+   * - register
+     - bits
+     - field
+     - meaning
+   * - ``STATUS``
+     - 0
+     - ``CORE_RESET``
+     - 1 while the slave sees the core reset of ``rst_n``
+   * - ``STATUS``
+     - 1
+     - ``BUSY``
+     - 1 from the core reset until the history initialisation after it ends. It rises one core
+       cycle after ``CORE_RESET``, so a read at the start of a core reset can return 0x1.
+   * - ``DROPPED``
+     - 15:0
+     - count
+     - cells of disabled streams, saturating at 0xFFFF
+   * - ``OUTSIDE``
+     - 15:0
+     - count
+     - cells outside their lattice, saturating at 0xFFFF
+   * - ``STREAM_CFG``
+     - 0
+     - ``ENABLE``
+     - 1 enables the stream
+   * - ``STREAM_CFG``
+     - 3:1
+     - ``MODE``
+     - robustness mode, 0 to 4 for A to E
+   * - ``STREAM_CFG``
+     - 6:4
+     - ``OCCUPANCY``
+     - spectrum occupancy, 0 to 5
+   * - ``STREAM_CFG``
+     - 13:8
+     - ``FIRST_SLOT``
+     - first history slot of the stream
+   * - ``STREAM_CFG``
+     - 18:16
+     - ``SLOT_COUNT``
+     - number of history slots, 1 to 5
+   * - ``STREAM_CFG``
+     - 31:22
+     - ``SLOPE``
+     - delay-centre ramp, two's complement, 1/1024 turn a carrier
+   * - ``STREAM_FILTER``
+     - 6:0
+     - ``BASE``
+     - first filter of the stream's set
+   * - ``STREAM_FILTER``
+     - 14:8
+     - ``CLASS_STRIDE``
+     - filter step from one spread class to the next
+   * - ``STREAM_FILTER``
+     - 22:16
+     - ``EDGE_STRIDE``
+     - filter step for the edge case
+   * - ``STREAM_FILTER``
+     - 24
+     - ``OVERRIDE``
+     - 1 takes the class from ``OVERRIDE_CLASS`` instead of the tracker
+   * - ``STREAM_FILTER``
+     - 27:26
+     - ``OVERRIDE_CLASS``
+     - class used while ``OVERRIDE`` is set
+   * - ``STREAM_STATUS``
+     - 1:0, 3:2, 6:4, 9:8
+     - ``class``, ``candidate``, ``count``, ``ring``
+     - the stream's tracker state and ring count (see `Per-stream state`_)
+   * - ``COEF_LOW``
+     - 31:0
+     - low half
+     - A write goes to the staging register only. A read returns bits 31:0 of word ``a`` in the
+       memory.
+   * - ``COEF_HIGH``
+     - 31:0
+     - high half
+     - A write stores bits 63:32 from the write and bits 31:0 from the staging register into word
+       ``a`` at once. A read returns bits 63:32 of word ``a``.
+
+Unlisted bits read as zero and are ignored on writes. No read has a side effect, and no register
+clears on a read. A write to ``STREAM_CFG`` or ``STREAM_FILTER`` that is answered ``OKAY`` is applied
+at a cell boundary, with ``cell_ready`` held low meanwhile (see `Configuration changes`_). These
+accesses are answered with ``SLVERR`` and have no effect:
+
+- a read or write of an unmapped address (0x0010 to 0x00FC, the fourth word of each stream at
+  0x010C + 16 s, and 0x0400 to 0x1FFC)
+- a write to ``ID``, ``STATUS``, ``DROPPED``, ``OUTSIDE`` or ``STREAM_STATUS``
+- a write with any strobe low, whatever its address (a ``COEF_LOW`` write refused this way leaves the
+  staging register as it was)
+- a ``STREAM_CFG`` write with an illegal configuration (see `Stream configuration`_)
+- a core access while the slave sees a core reset
+
+Counters and status
+~~~~~~~~~~~~~~~~~~~
+
+A cell of a disabled stream is counted in ``DROPPED`` at the second core edge after the edge that
+takes it, or later where cells of enabled streams wait ahead of it in the input buffer. A cell
+outside its lattice is counted in ``OUTSIDE`` when the block starts its estimate. A read of
+``DROPPED``, ``OUTSIDE`` or ``STREAM_STATUS`` returns the value held just before the second
+``axi_clk`` edge after the address handshake. A change at that edge shows in the next read, and none
+is lost. A reset clears a counter even where a cell would count in the same cycle. To compare the
+counters exactly, read them after every estimate due has left and no cell has been taken for ten
+core cycles.
 
 Coefficient words
 ~~~~~~~~~~~~~~~~~
@@ -348,8 +486,13 @@ Word ``a`` of the coefficient memory holds ``N`` coefficients, coefficient ``n``
 ``12n+11 : 12n``. Filter ``f`` takes words ``f * W`` to ``f * W + W - 1``, so the memory holds
 ``floor(1024 / W)`` filters (46, 64 and 73 for ``N`` = 3, 4 and 5). You must write a word's low
 half first and its high half second. An estimate then sees either the whole old word or the whole
-new one. A read of ``COEF_LOW`` returns the memory, not the staging register. The staging register
-is cleared by the AXI reset only.
+new one.
+
+The staging register holds no address. A ``COEF_HIGH`` write stores whatever it holds into its own
+word, even where the last ``COEF_LOW`` write named another word, and a ``COEF_HIGH`` write leaves the
+staging register as it was. So several words can share one low half from a single ``COEF_LOW``
+write. A read of ``COEF_LOW`` returns the memory, not the staging register. The staging register is
+cleared by the AXI reset only.
 
 Stream configuration
 ~~~~~~~~~~~~~~~~~~~~
@@ -357,12 +500,14 @@ Stream configuration
 A ``STREAM_CFG`` write is refused with ``SLVERR`` and has no effect if ``MODE`` is above 4,
 ``OCCUPANCY`` is above 5, ``MODE`` is C or D with an occupancy other than 3 or 5, ``SLOT_COUNT`` is
 not 1 to 5, or ``FIRST_SLOT + SLOT_COUNT`` is above 48. The check is made whether or not ``ENABLE``
-is set. Slots of different streams must not overlap, which the block does not check.
+is set. In mode E every occupancy gives the same lattice. A ``STREAM_FILTER`` write is never
+refused for its value. Slots of different streams must not overlap, which the block does not check
+(see `Requests that meet`_ for what happens if they do).
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write to ``STREAM_CFG`` or ``STREAM_FILTER`` is applied at a cell boundary:
+A write to ``STREAM_CFG`` or ``STREAM_FILTER`` that passes the check is applied at a cell boundary:
 
 1. ``cell_ready`` falls, and every accepted cell finishes its history accesses with the old
    configuration. This waits for ``est_ready`` where the output FIFO is full.
@@ -374,14 +519,148 @@ A write to ``STREAM_CFG`` or ``STREAM_FILTER`` is applied at a cell boundary:
    ``kp = kmin + x * p``, so the stored pilots match the new ramp.
 4. The register takes the new value, the write is answered, and ``cell_ready`` can rise again.
 
-The write response (``BVALID``) rises before ``cell_ready`` rises again, so every cell accepted
-before ``BVALID`` rises uses the old configuration and every later cell the new one. Estimates
-already in the MAC array and the output FIFO carry what they need and are not affected. Disabling
-a stream clears nothing, even where the same write changes its slots: the clear comes with the
-next enable.
+``cell_ready`` falls at the fifth core edge after the write's handshake. The register changes at the
+``axi_clk`` edge at which ``BVALID`` rises, and ``cell_ready`` rises again one or two core cycles
+later. So every cell accepted before ``BVALID`` rises uses the old configuration and every later cell
+the new one. Estimates already in the MAC array and the output FIFO carry what they need and are not
+affected. Disabling a stream clears nothing, even where the same write changes its slots. The clear
+comes with the next enable. A slope change of a disabled stream rotates nothing. A write that
+changes nothing still holds ``cell_ready`` low for about ten cycles. A write that arrives during the
+history initialisation after a reset waits until the initialisation ends. The slave takes no other
+access until the write is answered.
 
-Ordering
-~~~~~~~~
+AXI handshakes
+~~~~~~~~~~~~~~
+
+The slave takes a write only with ``AWVALID`` and ``WVALID`` both high, and then raises
+``AWREADY`` and ``WREADY`` together for one ``axi_clk`` cycle. Where one channel arrives first, both
+readies stay low until the other arrives, for any number of cycles. ``ARREADY`` likewise rises for
+one cycle. The idle slave raises a ready at the first edge at which it samples the valid high, so
+the transfer takes place at the next edge, the second at which the valid is high. At each edge the
+idle slave picks a write with both channels valid first, and otherwise a read with ``ARVALID``
+high. A read therefore goes ahead of a write whose address or data has not arrived yet. AXI sets
+no order between its read and write channels, so this is the slave's own rule.
+
+A response stays valid, with its code and data, until ``BREADY`` or ``RREADY`` takes it, and the
+slave takes no other access until then. The next ready can rise at the edge after the response is
+taken. If a master lowers a valid while its ready is high, which AXI does not allow, the slave drops
+the access and gives no response.
+
+Response times
+~~~~~~~~~~~~~~
+
+``H`` is the ``axi_clk`` edge of the address handshake. The table gives the edge at which ``BVALID``
+or ``RVALID`` rises with the core running and ``est_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - access
+     - response valid from
+   * - ``ID``, ``STATUS``, ``STREAM_CFG`` or ``STREAM_FILTER`` read, ``COEF_LOW`` write, and every
+       access answered ``SLVERR`` at once (refused, or a core access during a core reset)
+     - ``H + 1``
+   * - ``DROPPED``, ``OUTSIDE`` or ``STREAM_STATUS`` read
+     - ``H + 3``
+   * - ``COEF_LOW`` or ``COEF_HIGH`` read, ``COEF_HIGH`` write
+     - ``H + 5``, whether or not an estimate reads the same bank
+   * - ``STREAM_FILTER`` write, ``STREAM_CFG`` write without a clear or rotation
+     - ``H + 6`` with no cell in flight
+   * - ``STREAM_CFG`` write with a stream clear
+     - ``H + 17`` for one slot to about ``H + 60`` for five, with no cell in flight
+   * - ``STREAM_CFG`` write with a pilot rotation
+     - about 15 core cycles for each position, ``H + 415`` in mode E and at most ``H + 1555`` (mode
+       B, occupancy 5), with no cell in flight
+
+A configuration write also waits for the cells in flight, for the output FIFO to drain where
+``est_ready`` is low, and for the history initialisation after a reset.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each passes, on both edges, through a two-stage synchronizer
+of its own clock, so every flip-flop that a reset clears changes through its data input just after
+an edge of its own clock. The clocks must run during a reset. A reset acts at the third edge of its
+clock after its input falls, counting the first edge that samples the input low as the first, and
+the third edge after the input rises is the first at which the logic runs again. A metastable first
+stage can add one edge to either. The AXI reset also resets the core, one core cycle before it
+reaches the AXI ports. With ``scan_mode`` = 1 each reset bypasses its synchronizer and acts at the
+first edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - cells and estimates in flight, ``DROPPED``, ``OUTSIDE``, every ring count and tracker state,
+       and the pilot history, which is written to zero when the reset ends (1,024 cycles)
+     - the register file, the staging register, the coefficient memory and the AXI slave, which
+       refuses only core accesses
+   * - ``axi_rst_n`` alone
+     - 3 ``axi_clk`` cycles
+     - the AXI slave with the access in it, the register file (so every stream is disabled), the
+       staging register, and all that ``rst_n`` clears
+     - the coefficient memory
+   * - both
+     - 3 ``axi_clk`` cycles each
+     - both lists
+     - the coefficient memory
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - port or access
+     - during the reset
+     - after the reset
+   * - ``cell_ready``
+     - Low from the edge at which the core reset acts. Every cell taken at that edge or earlier
+       whose estimate has not been taken by then is lost, without an estimate and without a count.
+     - Low during the history initialisation. It rises at the 1,030th ``clk`` edge counted from
+       the first one that samples ``rst_n`` high, or the 1,031st counted from the first
+       ``axi_clk`` edge that samples ``axi_rst_n`` high.
+   * - ``est_valid``
+     - Falls at the edge at which the core reset acts, without ``est_ready``. An estimate taken
+       at that edge is delivered, one still offered is lost.
+     - Low until the first estimate of a cell taken after the reset.
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid``
+     - Low from the edge at which the AXI reset acts, whatever the master does. The access in
+       progress ends without a response.
+     - A ready can rise at the third ``axi_clk`` edge after ``axi_rst_n`` rises, for an access
+       valid at that edge.
+   * - AXI accesses, core reset alone
+     - A core access is answered ``SLVERR`` and has no effect. Every other access is answered
+       normally, and ``STATUS`` reads 0x3.
+     - Core accesses are served again. ``STATUS`` reads 0x2 until the history initialisation ends,
+       and a configuration write waits for that end.
+
+The slave sees the core reset, and sets ``STATUS.CORE_RESET``, from the first ``axi_clk`` edge
+after the second ``clk`` edge that samples ``rst_n`` low (the third or fourth ``clk`` edge) until
+the same point after ``rst_n`` rises. A core access that is waiting for the core when the slave sees
+the core reset is answered ``SLVERR`` at that edge, and never waits for the core. A coefficient write
+ended this way has landed as a whole word or not at all, and either is allowed. Either reset clears
+the request between the clocks on both sides, so nothing of an ended access lands after the reset.
+A configuration
+write ended this way leaves its register unchanged, and whatever the core had done of the apply is
+lost with the history initialisation. A read ended this way returns zero data.
+
+An AXI reset ends the access in progress without a response. A coefficient write in progress lands
+as a whole word or not at all. No port accepts a transfer
+while the logic behind it is in reset. The minimum lengths follow from the synchronizers, since the
+synchronized core reset must last two ``clk`` cycles for an ``axi_clk`` edge to sample it (see the
+Enid-CHE specification, Clocks, resets and modes).
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register, word or resource.
+Where it says "either", the order is free and a test must accept both outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -389,65 +668,75 @@ Ordering
 
    * - requests that meet
      - outcome
-   * - a pilot write and the reads of later cells
-     - a gain reference's pilot is written before that cell's first read, so an estimate sees the
-       pilots of every earlier cell of its stream and its own
-   * - a ``COEF_HIGH`` write and an estimate reading the word
-     - the estimate sees the whole old word or the whole new word; the access waits at most one
-       core cycle and never delays an estimate
-   * - a coefficient read and a coefficient write of the same word
-     - the slave serves one at a time; a write that has its address and data goes first
-   * - a configuration write and cells in flight
-     - as in `Configuration changes`_
-   * - a core-side access and a core reset
-     - see `Resets`_
-
-Resets
-------
-
-Both resets are asynchronous inputs. Each passes, on both edges, through a two-stage synchronizer
-of its own clock, so every flip-flop that a reset clears changes through its data input just after
-an edge of its own clock. The clocks must run during a reset.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - reset
-     - minimum length
-     - effect
-   * - ``rst_n`` alone
-     - 4 ``clk`` cycles
-     - The core returns to its reset state: cells and estimates in flight are discarded, the
-       counters, ring counts and tracker states are cleared, ``cell_ready`` and ``est_valid`` are
-       low. The register file, the staging register and the coefficient memory keep their
-       contents. When the reset ends, the whole history is written to zero (1,024 cycles) before
-       ``cell_ready`` rises.
-   * - ``axi_rst_n`` alone
-     - 3 ``axi_clk`` cycles
-     - Every AXI ready and response valid is low. The register file and the staging register return
-       to zero, so every stream is disabled. The core is reset as by ``rst_n``, including the
-       history initialisation when it ends, since every running stream loses its configuration.
-   * - both
-     - 3 ``axi_clk`` cycles, each
-     - both effects
-
-A reset takes effect at most three edges of its clock after its input falls, and ends at most
-three edges after it rises. ``est_valid`` can fall during a reset without ``est_ready``: an estimate
-that was offered but not taken is lost. No port accepts a transfer while the logic behind it is in
-reset.
-
-A core-side access (marked "core" above) that starts while ``STATUS.CORE_RESET`` is set gets
-``SLVERR`` and has no effect. A core-side access that is pending when the slave sees a core reset
-is answered with ``SLVERR`` within two ``axi_clk`` cycles, and never waits for the core. A write
-ended this way may or may not have landed. Accesses that the core does not serve (``ID``,
-``STATUS``, a ``COEF_LOW`` write) are answered normally during a core reset.
-
-Response times
-~~~~~~~~~~~~~~
-
-With the core running, a non-core access is answered within 3 ``axi_clk`` cycles and a
-coefficient or status access within 8, counted from the edge at which the slave takes the
-address, and with no other access in progress. A configuration write waits for the cells in flight, for
-the output FIFO to drain where ``est_ready`` is low, and then for the stream clear (up to 115
-cycles) or the pilot rotation (up to 6,000 cycles).
+   * - an AXI write and read, with ``AWVALID``, ``WVALID`` and ``ARVALID`` first sampled high at
+       the same edge
+     - The write goes first. The read is taken after the write's response, so a read of the same
+       register or coefficient word returns the written value.
+   * - an AXI read and a write of which only the address or only the data has arrived
+     - The read goes first and returns the old value. The write is taken once both of its channels
+       are valid and the read's response has been taken.
+   * - ``AWVALID`` before ``WVALID``, or ``WVALID`` before ``AWVALID``
+     - Both readies stay low until both valids are high. Then the write goes ahead as usual, with
+       the same outcome in either order.
+   * - a read that follows a write of the same register or word, or the reverse
+     - Each access sees every access answered before it. A register changes at the edge at which its
+       write's ``BVALID`` rises, and a coefficient word before then.
+   * - two configuration writes to one stream
+     - The second is taken only after the first is answered, so it is applied second. Its clear or
+       rotation is decided against the value that the first write left.
+   * - a ``COEF_LOW`` write and a ``COEF_HIGH`` write of another word
+     - The ``COEF_HIGH`` write stores the staging register into its own word (see
+       `Coefficient words`_). Accesses are served one at a time, so a staging write never meets a
+       ``COEF_HIGH`` write in flight.
+   * - a ``COEF_HIGH`` write and an estimate that reads the same word or bank
+     - The estimate sees the whole old word or the whole new one. For a cell taken before
+       ``BVALID`` rises either is allowed, and a cell taken later sees the new word. The write
+       waits at most one core cycle, never delays an estimate and is answered at ``H + 5``. An
+       estimate that reads several words of a filter being rewritten word by word can see some old
+       and some new words. To switch a whole filter at once, load the new filter elsewhere and
+       write ``STREAM_FILTER``.
+   * - a coefficient read and an estimate that reads the same bank
+     - The read waits at most one core cycle and returns the memory word. The estimate is not
+       affected.
+   * - a configuration write and cells of that stream, or of any stream, in flight
+     - The write is applied after every accepted cell has finished its history accesses, as in
+       `Configuration changes`_. Cells taken before ``BVALID`` rises use the old configuration, and
+       later cells the new one.
+   * - a configuration write and a low ``est_ready`` with the output FIFO full
+     - The apply waits until the held estimates can leave. ``cell_ready`` stays low and the write is
+       not answered until then, and the slave takes no other access meanwhile.
+   * - a configuration write and the history initialisation
+     - The apply waits until the initialisation ends. ``cell_ready`` stays low throughout.
+   * - a cell of a stream and a write that enables or disables it
+     - A cell taken before ``BVALID`` rises is dropped or kept by the old ``ENABLE``, a later cell by
+       the new one.
+   * - a low ``est_ready`` while the pipeline is full
+     - ``est_valid`` stays high with ``est_data`` unchanged. The block takes cells until it holds
+       eight of enabled streams and then keeps ``cell_ready`` low. Nothing is lost.
+   * - a count of ``DROPPED`` or ``OUTSIDE``, or a change of ``STREAM_STATUS``, in the cycle that a
+       read samples it
+     - The read returns the value before the change, and the next read shows it (see
+       `Counters and status`_).
+   * - a count or a ``STREAM_STATUS`` change in the cycle of a reset or a stream clear
+     - The reset or clear wins and the value is zero. A stream clear never meets a change of its
+       own stream's state, since the apply waits for the tracker.
+   * - a gain reference's pilot write and the reads of later cells
+     - The pilot is written before that cell's first read, so an estimate sees the pilots of every
+       earlier cell of its stream and its own.
+   * - two enabled streams whose slots overlap
+     - They share those history words. Each reads and writes them as its own, and a clear or
+       rotation of one changes the other's pilots. The estimates still follow `Estimates`_ on the
+       shared words.
+   * - cells of two streams within one symbol
+     - The tracker's sums are shared (see `Echo-spread tracker`_).
+   * - a write with a strobe low, to any address
+     - ``SLVERR`` at ``H + 1`` and no effect. A ``COEF_LOW`` write refused this way leaves the
+       staging register as it was.
+   * - a read or write of an unmapped address or of the fourth word of a stream
+     - ``SLVERR`` at ``H + 1`` with zero read data, and no effect.
+   * - a core reset and a core access
+     - ``SLVERR``, as in `Resets`_. A coefficient write ended this way has landed or not, either.
+   * - an AXI reset and a core access in flight
+     - No response. A coefficient write lands whole or not at all, either.
+   * - a cell or estimate transfer and the edge at which the core reset acts
+     - The cell is lost, and the estimate is delivered.
