@@ -17,8 +17,6 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_en]
 # Selects the synchronized resets over the test bypass.
 set_case_analysis 0 [get_ports scan_mode]
-# The tester holds the chain inputs low outside shift mode.
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk axi_clk}]
@@ -54,6 +52,16 @@ set_input_delay {*}$axi -max 9.7 $axi_inputs
 set_input_delay {*}$axi -min 0.0 $axi_inputs
 set_output_delay {*}$axi -max 9.7 $axi_outputs
 set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+# scan chain inputs, south edge, both clocks
+# They are free in functional use and reach only the scan data pins of the chains' first flip-flops, which the
+# multiplexers ignore while scan_en is low. They are timed with the west edge's budget all the same, so that no
+# path from a toggling pin is left untimed.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 3.9 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_input_delay {*}$axi -max 3.9 -add_delay $scan_inputs
+set_input_delay {*}$axi -min 0.0 -add_delay $scan_inputs
 
 # asynchronous resets, north edge
 # rst_n and axi_rst_n reach only the first stage of their own two-stage synchronizer.
