@@ -28,6 +28,7 @@ include mk/ci.mk
 include mk/power.mk
 include mk/drc_full.mk
 include mk/views.mk
+include mk/views_layout.mk
 .DEFAULT_GOAL := all
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
