@@ -29,6 +29,7 @@ include mk/power.mk
 include mk/drc_full.mk
 include mk/views.mk
 include mk/views_layout.mk
+include mk/current_density.mk
 .DEFAULT_GOAL := all
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
@@ -202,6 +203,8 @@ signoff:
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-tm2 $(MAKE) --no-print-directory check-tm2; \
 	step power-ratio $(MAKE) --no-print-directory power-ratio; \
+	step current-density $(MAKE) --no-print-directory check-current-density SIGNOFF_OUT=$(SIGNOFF_OUT); \
+	step current-density-selftest $(MAKE) --no-print-directory check-current-density-selftest SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	echo "signoff: passed:$${passed:- none}"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
