@@ -54,8 +54,10 @@ for {set round 1} {$round <= 3} {incr round} {
   lead_sram_clocks $sinks {*}$clock_sram_lead_aim {}
 
   # repair what the extraction shows
+  # Hold is repaired to 0.08 ns here, since sign-off's own extraction reads up to 7 ps less hold than the
+  # flow's on the scan paths at the fast corner.
   repair_timing -setup -setup_margin $clock_setup_margin
-  repair_timing -hold -hold_margin $clock_hold_margin
+  repair_timing -hold -hold_margin 0.08
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
