@@ -1,27 +1,40 @@
-# Enid-CHE hand-off views
+# Enid-CHE timing view of one corner
 
-# time the views without the port driving cells, so that the integrator's drivers count alone
-set ::env(SDC_FILE) $::env(VIEW_SDC)
-set ::clock_tree_built 1
-source flow/setup.tcl
-set out $::env(FLOW_OUTPUT)
+source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
-set_propagated_clock [all_clocks]
+set out $::env(FLOW_OUTPUT)
 
-# load one corner alone
-# With both loaded, a fast view would take the slow clock-to-output times.
-if {$corner eq "fast"} {
-  set libs [list $stdcell_fast_lib {*}$macro_fast_libs]
-  foreach lib $libs {
-    read_liberty $lib
-  }
-} else {
-  set libs [list $stdcell_slow_lib {*}$macro_slow_libs]
+# read only this corner's views
+# The corners share their cell names, so a session holding both could mix their delays in one model.
+read_lef $tech_lef
+read_lef $stdcell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
 }
-define_scene $corner -liberty $libs
+switch $corner {
+  slow { set libs [list $stdcell_slow_lib {*}$macro_slow_libs] }
+  fast { set libs [list $stdcell_fast_lib {*}$macro_fast_libs] }
+  default { error "VIEW_CORNER must be slow or fast, not '$corner'" }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(FLOW_INPUT)
+
+# read the parasitics ahead of the constraints, which measure the clock arrival at the registers
 read_spef $::env(VIEW_SPEF)
 
-write_timing_model -scene $corner -library_name ${design_top}_$::env(VIEW_LIBRARY) -cell_name $design_top $out.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file dirname $out]/$design_top.lef
+# constrain without the port drivers
+# A driving cell on the clock ports would count into every arc of the model, and the integrator's own driver
+# would then be counted twice.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# write the model
+write_timing_model -library_name ${design_top}_$::env(VIEW_LIBRARY) -cell_name $design_top $out.lib
+
+# write the abstract once, from the slow session
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
