@@ -39,7 +39,7 @@ FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-test equivalence ci-flow clean-flow FORCE
-.PHONY: cts route eco finish views clock-report clock-report-test picture power-sources signoff
+.PHONY: cts route eco finish views clock-report clock-report-test picture power-sources signoff release
 all: place
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage is redone on a change
@@ -205,6 +205,8 @@ signoff:
 	step power-ratio $(MAKE) --no-print-directory power-ratio; \
 	step current-density $(MAKE) --no-print-directory check-current-density SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	step current-density-selftest $(MAKE) --no-print-directory check-current-density-selftest SIGNOFF_OUT=$(SIGNOFF_OUT); \
+	step views $(MAKE) --no-print-directory views; \
+	step views-selftest $(MAKE) --no-print-directory check-views-selftest check-views-layout-selftest; \
 	echo "signoff: passed:$${passed:- none}"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
@@ -212,3 +214,10 @@ signoff:
 # sign-off's power sources: the crossings of the block's top straps with the chip's grid
 power-sources: $(FLOW_DIR)/final.def
 	POWER_TOML=signoff/$(TOP).toml $(call layout_step,flow/power_sources.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/power_sources)
+
+# release: the whole sign-off and the views from this checkout, then the sign-off command's release bars
+RELEASE_OUT ?= build/signoff/release
+release:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory views
+	signoff run signoff/$(TOP).toml --release --out $(RELEASE_OUT) -D flow_dir=$(FLOW_DIR) -D design_json=$(DESIGN_JSON)
