@@ -89,13 +89,15 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - The locked cell ceiling of 64,000 was said to relax the size target.
      - not adopted
      - The ceiling guards against a blow-up. The size against 32,000 is tracked in the README.
-     -
+     - The sign-off command's size check in every whole run (synthesized cells against the
+       ceiling), and the record "Sizing at the first synthesis" in runs/.
    * - R11
      - Insertion delay was said to belong in the locked limits.
      - not adopted
      - The sign-off figure counts only registers, not SRAM clock pins. The project's own script
        measures insertion delay to every sink.
-     -
+     - ``make clock-report`` in every ``make signoff``: insertion delay of both clocks to every
+       sink, SRAM clock pins included, against 2.7 ns at the slow corner.
    * - S1
      - A slope change of a running stream leaves pilots stored with the old ramp. After the
        output stage restores the new ramp, estimates are wrong for four pilot periods.

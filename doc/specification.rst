@@ -284,6 +284,129 @@ edges of its clock (one more with a metastable first stage), and the synchronize
 two core cycles so that an ``axi_clk`` edge samples it. So ``rst_n`` must stay low for four
 ``clk`` cycles and ``axi_rst_n`` for three ``axi_clk`` cycles.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that are idle for long stretches take their clock through a gate, the PDK's latch-based
+cell ``sg13g2_slgcp_1`` behind the wrapper ``enid_clock_gate``. The latch follows the enable while
+the clock is low, so the gate passes the rising edge that ends each cycle in which the enable is
+high. ``scan_en`` drives the test enable of every gate and opens it whatever the enable. While
+``scan_en`` is 0, ``scan_in`` is ignored.
+
+The unit gates in ``enid_che`` take their enable from the unit's inputs and never from the unit's
+own gated registers. A count restarts at every input and holds the enable for a linger after the
+inputs fall, so that the unit's pipeline drains: ``PILOT_LINGER`` (``ROT_LATENCY`` + 3 = 8
+cycles), ``HISTORY_LINGER`` (``HISTORY_LATENCY`` + 1 = 5 cycles, used by the coefficient store as
+well) and ``MAC_LINGER`` (``MAC_LATENCY`` + 1 = 5 cycles). The output stage and the scheduler
+report their activity from a register (``busy`` and ``active``) instead. A gate is held open
+during a reset exactly where the registers behind it take that reset. Since an AXI reset resets
+the core as well, it opens the core's gates too. The other gates clock only data registers, which
+take no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 20 28 8 8
+
+   * - gate
+     - clock
+     - registers
+     - enable
+     - linger
+     - open in reset
+   * - ``u_gate_pilot_unit``
+     - ``clk``
+     - pilot unit
+     - a cell from the skid buffer, or a stored pilot sent for rotation
+     - 8
+     - core, AXI
+   * - ``u_gate_history``
+     - ``clk``
+     - history banks, crossbar
+     - a bank access, or a coefficient read issued
+     - 5
+     - core, AXI
+   * - ``u_gate_coef``
+     - ``clk``
+     - coefficient store
+     - a coefficient read issued, or an AXI coefficient access
+     - 5
+     - core, AXI
+   * - ``u_gate_mac_array``
+     - ``clk``
+     - MAC array
+     - a MAC cycle issued
+     - 5
+     - core, AXI
+   * - ``u_gate_output_stage``
+     - ``clk``
+     - output stage
+     - a MAC result, or ``busy`` (an estimate in the stage or a credit pulse to clear)
+     - 0
+     - core, AXI
+   * - ``u_gate_scheduler``
+     - ``clk``
+     - scheduler, tracker
+     - a cell from the pilot unit, an apply request, an estimate taken, or ``active``
+     - 0
+     - core, AXI
+   * - ``u_cell_input.u_gate_data``
+     - ``clk``
+     - port data, skid buffer entries
+     - a cell taken, in the port register or in the skid buffer
+     - 0
+     - no
+   * - ``u_axi_slave.u_gate_data``
+     - ``axi_clk``
+     - address, data, response codes, staging register
+     - an access accepted, a response loaded, or the staging register loaded
+     - 0
+     - AXI
+   * - ``u_regs.stream[s].u_gate``, 48
+     - ``axi_clk``
+     - one stream's registers
+     - a write to that stream
+     - 0
+     - AXI
+   * - ``u_bridge.u_gate_payload``
+     - ``axi_clk``
+     - request payload
+     - a request to the core
+     - 0
+     - no
+   * - ``u_bridge.u_gate_answer``
+     - ``clk``
+     - answer to the AXI side
+     - an answer loaded
+     - 0
+     - no
+   * - ``u_macro_gate`` of each bank, 6 and 2
+     - history or coefficient clock
+     - SRAM clock pin
+     - an access in the pin registers
+     - 0
+     - no
+   * - ``u_capture_gate`` of each bank, 6 and 2
+     - history or coefficient clock
+     - read capture registers
+     - a read in the pin registers one cycle before
+     - 0
+     - no
+   * - 66 gates in ``u_scheduler``
+     - scheduler clock
+     - stage registers of the scheduler and the tracker
+     - a load of their stage
+     - 0
+     - core, AXI for the 53 of the tracker's sums, pilot history and per-stream state, no for the others
+
+Each unit's last input comes before the estimate or AXI response that it serves, so with no
+traffic every gated clock is still. Every gated clock has stopped 10 ``clk`` cycles after the
+last transfer on any port (a cell taken, an estimate taken or an AXI response taken), once the
+history initialisation after a reset has ended. The bound is the longest linger, 8 cycles, plus
+one cycle for a registered activity flag and one for the gate's latch. The ``axi_clk`` gates stop
+with the last response. With every stream disabled and only ``STATUS`` polled, the one gate that
+passes edges is ``u_axi_slave.u_gate_data``, with two ``axi_clk`` edges for each read (the
+accept and the response).
+
 Timing budget
 -------------
 
@@ -322,23 +445,63 @@ Floorplan
 ---------
 
 The outline is a rectangle of width to height 1.4:1. The history banks stand in two rows of three
-against the north and south core edges, with gaps of 156 um. The north row (banks 0 to 2) is
-placed R0 with its pins facing south into the spine, and the south row (banks 3 to 5) MX with its
-pins facing north. The core is sized from the first synthesis at ``N`` = 3: 802,939 um2 of cells and
-1,883,882 um2 of macros at 53% give 5.08 mm2, 2,664 x 1,905 um at 1.4:1. That leaves gaps of
-156 um between the history banks and a spine 1,232 um high. The outline is frozen with the RTL.
+against the north and south core edges. The north row (banks 0 to 2) is placed R0 with its pins
+facing south into the spine, and the south row (banks 3 to 5) MX with its pins facing north. The
+core is sized from the first synthesis at ``N`` = 3: 802,939 um2 of cells and 1,883,882 um2 of
+macros at 53% give 5.08 mm2, which is 2,664 x 1,905 um at 1.4:1. The outline froze with the RTL.
 
 The coefficient banks stand at the centre of the spine, bank 0 (R0) above bank 1 (MX), with their
 pins facing each other across a channel that holds the MAC array, the crossbar and the coefficient
-registers. The input registers, skid buffer, pilot unit, tracker and scheduler lie in the west part
-of the spine, with the input registers at the west pins. The output stage lies in the east part,
-with its registers at the east pins. The AXI slave and register file lie under the north gap between
-banks 0 and 1, where the AXI, clock and reset pins enter. The scan pins enter through the south gap
-between banks 3 and 4. Read-capture and per-bank address and data registers lie along each macro's
-pin edge, held there by placement regions cut by pin position, so that every capture register
-stands over the DOUT pin it captures. A region in the channel holds the MAC array, the column
-operand registers and the coefficient word. Every macro has a halo of at least 40 um, and no logic
-stands between a macro and the core edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the block.
+registers. The channel was sized from the first synthesis: those units need about 134,500 um2,
+which at 65% local density over the banks' width of 784 um gives 340 um. The input registers, skid
+buffer, pilot unit, tracker and scheduler lie in the west part of the spine, with the input
+registers at the west pins. The output stage lies in the east part, with its registers at the east
+pins. The AXI slave and register file lie under the north gap between banks 0 and 1, where the AXI,
+clock and reset pins enter. The scan pins enter through the south gap between banks 3 and 4.
+
+Read-capture and per-bank address and data registers lie along each macro's pin edge, held there by
+placement regions cut by pin position, so that every capture register stands over the ``DOUT`` pin
+that it captures. A region in the channel holds the MAC array, the column operand registers and the
+coefficient word. Every macro has a halo of 40 um, and no logic stands between a macro and the core
+edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or place
+     - derived from
+   * - die
+     - 2,684.64 x 1,927.80 um (5.175 mm2)
+     - core plus a 10.08 um margin at the sides and 11.34 um at top and bottom (10 um rounded up
+       to the site width and row height)
+   * - core
+     - 2,664.48 x 1,905.12 um, 1.40:1
+     - 5.08 mm2 at 53% starting utilization
+   * - history bank
+     - 784.48 x 336.46 um, rows at y = 11.34 and 1,580.00 um
+     - the PDK's 1024x64 macro
+   * - gap between history banks
+     - 155.52 um
+     - the core width less three banks, halved
+   * - spine
+     - 1,232.20 um high
+     - the core height less two bank rows
+   * - coefficient bank
+     - 784.48 x 191.34 um, x = 950.08 um, under the middle history banks
+     - the PDK's 512x64 macro
+   * - channel between coefficient banks
+     - 340.00 um
+     - the MAC array, crossbar and coefficient registers at 65% local density
+   * - space between coefficient and history banks
+     - 254.76 um on each side
+     - the spine less both coefficient banks and the channel, halved
+   * - halo around every macro
+     - 40 um
+     - the router's access to the pin edges, and room for the read-capture regions
+   * - utilization
+     - 53.0% at the floorplan, 57.3% routed
+     - sizing record, and the final layout of the whole sign-off run
 
 Power grid and clock tree
 -------------------------
