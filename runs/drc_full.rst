@@ -1,0 +1,43 @@
+DRC with the extra rules
+========================
+
+The sign-off configuration leaves the PDK's extra DRC rules out, as the sign-off command allows above
+10,000 cells, because they take over half an hour at this size. ``make drc-full`` runs the drc check
+once with them: it writes a copy of the configuration with ``extra_rules = true`` into
+``build/drc_full/config`` and runs ``signoff run ... --only drc -j 4`` into ``build/drc_full/out``.
+
+The run recorded here checked the final layout of the closure, the GDS with SHA-256 d2f65cbe...4f652
+(``build/drc_full/gds.sha256``), built with the flow of commit 3d546a3 with the scan inputs timed and the
+ECO's hold margin at 0.08 ns (``make finish FLOW_DIR=build/flow_scan``). It ran from 18:18 to 18:51 UTC
+on 2026-12-25.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1961 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the deck
+     - markers
+     - minutes, one core each
+   * - main rules, in tiles
+     - 0
+     - 5.5
+   * - extra rules, six parts
+     - 0
+     - 5.8 to 27.4
+   * - whole run, 4 cores
+     - 0
+     - 32.7
+
+Nothing broke, so nothing was fixed and no row went to signoff/pending. The black-boxed SRAMs and
+the density rules were not checked, as in the regular run. The regular configuration keeps
+``extra_rules = false``, so ``make signoff`` and the release run leave the extra rules out; run
+``make drc-full`` after any change to the layout.
+
+An earlier start of the same target, on the layout before the scan inputs were timed, was stopped
+when that layout was replaced, and gave no result.
