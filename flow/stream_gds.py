@@ -90,7 +90,10 @@ def main():
     if orphans:
         say(f"FAIL: {len(orphans)} cells outside {arguments.top}, first {orphans[0]}")
         return 1
-    result.write(arguments.out)
+    # leave the dates out, so that a rebuild of the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(arguments.out, options)
     say(f"wrote {arguments.out}: {result.cells()} cells")
     return 0
 
