@@ -9,7 +9,9 @@ once with them: it writes a copy of the configuration with ``extra_rules = true`
 The run recorded here checked the final layout of the closure, the GDS with SHA-256 d2f65cbe...4f652
 (``build/drc_full/gds.sha256``), built with the flow of commit 3d546a3 with the scan inputs timed and the
 ECO's hold margin at 0.08 ns (``make finish FLOW_DIR=build/flow_scan``). It ran from 18:18 to 18:51 UTC
-on 2026-12-25.
+on 2026-12-25. The GDS has since been written without dates (commit "Write the GDS without dates"); the
+rebuilt final GDS (SHA-256 acb62f0f...1f6c) comes from the same DEF byte for byte and differs from the
+checked one only in the 1,104 bytes of structure dates, which no rule reads.
 
 .. code-block:: text
 
