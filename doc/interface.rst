@@ -386,7 +386,9 @@ is defined after the first AXI reset, and a coefficient word once it has been wr
      - 1
      - ``BUSY``
      - 1 from the core reset until the history initialisation after it ends. It rises one core
-       cycle after ``CORE_RESET``, so a read at the start of a core reset can return 0x1.
+       cycle after ``CORE_RESET``, so a read at the start of a core reset can return 0x1. It falls
+       up to 12 ``clk`` edges before ``cell_ready`` rises, so a read can return 0 while
+       ``cell_ready`` is still low.
    * - ``DROPPED``
      - 15:0
      - count
