@@ -2,34 +2,52 @@ Enid-CHE integration notes
 ==========================
 
 Enid-CHE is delivered as one flat hard macro, ``enid_che``, for IHP SG13G2. These notes give what
-you need to place it in the receiver chip: its views, pins, clocks, resets, supplies and test
-access. The behaviour at the ports is in the Enid-CHE interface document.
+you need to place it in the receiver chip: its views, pins, clocks, resets, supplies, power and test
+access. The behaviour at the ports is in the Enid-CHE interface document. Figures come from the
+release run named in the Enid-CHE 1.0 release notes unless a sentence names another run.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``:
+``make views`` writes the hand-off views of the final layout into ``build/views/`` and then checks
+them (``make check-views``). Nothing built is committed, so you build the views from the release
+checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - written
    * - layout
      - ``enid_che.gds``
+     - the final GDS, with the PDK's cell and SRAM layouts merged in
    * - abstract
      - ``enid_che.lef``
+     - from the final database, every pin with its shapes, the rest as obstructions
    * - timing, slow and fast corners
      - ``enid_che_slow_1p08V_125C.lib``, ``enid_che_fast_1p32V_m40C.lib``
+     - from the final netlist and that corner's parasitics, one session a corner with only that
+       corner's libraries loaded, functional mode
    * - netlist
      - ``enid_che.v``
+     - the final netlist, scan chains stitched, no fill or tap cells
    * - parasitics
      - ``enid_che_slow.spef``, ``enid_che_fast.spef``
+     - the flow's extraction, capacitance scaled by 1.12 (slow) and 0.88 (fast)
    * - constraints
      - ``enid_che_func.sdc``, ``enid_che_shift.sdc``
+     - the block's two modes
 
-Each timing view is written in a session with one corner loaded, from constraints without the
-port driving cells, so that the fast view carries the fast corner's clock-to-output times.
+The timing models are written from constraints without the port driving cells, so your own
+drivers count once. The view check fails when the abstract's size differs from the die, when a pin
+is missing, extra, of the wrong direction or on another edge than the table below gives, when a
+signal pin is off Metal2 to Metal4 or a supply pin off TopMetal1, when any shape is on TopMetal2,
+when a GDS pin label differs from the abstract's pins, when a model does not read or lacks an arc
+for a timed port, when a one-instance wrapper of a model gives port slacks more than 0.06 ns from
+the block's own timing, and when the netlist with either SPEF and either mode leaves a net
+unannotated or an endpoint unconstrained. The tolerance is derived in the run record "Hand-off
+views".
 
 Pins
 ----
@@ -54,17 +72,31 @@ Pins
      - test controller
 
 Signal pins lie on Metal2 to Metal4. The block routes on Metal1 to TopMetal1 and holds no shape on
-TopMetal2.
+TopMetal2. The die is 2,684.64 x 1,927.80 um, with the supply straps running north to south.
 
 Clocks and port budgets
 -----------------------
 
 ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the block's pins, since
 paths between the two clocks are timed as synchronous. Each clock's insertion delay is at most
-2.7 ns at the slow corner, and the two trees are balanced to each other. Balance the neighbouring
-registers to the block's tree.
+2.7 ns at the slow corner to every sink, SRAM clock pins included, and the two trees are balanced
+to each other:
 
-The block's budgets count from the mean clock arrival at its registers. It leaves outside:
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay, slow corner
+     - mean arrival at the registers, slow corner
+   * - ``clk``
+     - 2.624 ns
+     - 2.066 ns
+   * - ``axi_clk``
+     - 2.317 ns
+     - 2.049 ns
+
+Balance the neighbouring registers to the mean arrival. The block's budgets count from there, and it
+leaves outside:
 
 .. list-table::
    :header-rows: 1
@@ -85,19 +117,33 @@ The block's budgets count from the mean clock arrival at its registers. It leave
      - 9.7 ns
      - 9.7 ns
      - 20 fF
+   * - ``scan_in[7:0]``, functional mode, against both clocks
+     - 3.9 ns
+     -
+     -
 
 The ready signals carry the same budget as their data. Each input is taken as driven by
 ``sg13g2_buf_2`` and each clock by ``sg13g2_buf_8``. In shift mode every port has 10 ns each way
 at 40 ns on both clocks.
+
+If you time the block from its Liberty models, count each budget from the model's clock pin and
+move it by the mean arrival: input delay ``-max`` is the budget plus the late arrival and ``-min``
+the early arrival, output delay ``-max`` is the budget less the late arrival and ``-min`` the
+negative early arrival. Keep the 5% derates, since the models' clock-to-output arcs are plain
+delays. The run record "Hand-off views" gives the arrivals at both corners.
 
 Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and synchronized inside the block on
 both edges. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``axi_rst_n`` for at least 3
-``axi_clk`` cycles, with both clocks running. Each reset input must reach its synchronizer within
-9.7 ns. After a core reset the block writes its whole history to zero, which takes 1,024 core
-cycles before ``cell_ready`` rises.
+``axi_clk`` cycles, with both clocks running. An AXI reset resets the core as well. After a core
+reset the block writes its whole history to zero, which takes 1,024 core cycles before
+``cell_ready`` rises.
+
+Each reset input must reach its synchronizer within 9.7 ns. The Liberty models cannot carry that
+bound, since it ignores clock latency, and show an ordinary setup arc instead. Bound each reset
+from its source to the block's pin in the chip's own constraints.
 
 Supplies
 --------
@@ -106,19 +152,48 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply
 vertical TopMetal1 straps, 2.2 um wide, a VDD and VSS pair every 75.6 um over the whole core. The
 chip grid must feed them from horizontal TopMetal2 straps. The block's IR-drop figures assume a
 TopMetal2 strap of each net every 100 um, with every crossing of a TopMetal1 strap and a TopMetal2
-strap of the same net a feed point. The block's own static drop is at most 3% on each rail; the
-chip's drop from its pads to those crossings comes on top.
+strap of the same net a feed point. On that grid the block's own static drop is 0.16% at the
+workload's power, against 3%. The chip's drop from its pads to those crossings comes on top.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - full load, 48 streams, standard cells
+     - 17.80 mW
+     - ``full48`` testbench run on the final netlist with parasitics, slow corner (``make power-ratio``)
+   * - idle, every stream disabled, AXI polling, standard cells
+     - 1.00 mW (5.6% of full load)
+     - ``idle`` testbench run, the same way
+   * - sign-off power, SRAMs included
+     - 28.16 mW
+     - ``workload`` testbench run, sign-off power check at its corner
+   * - supply current
+     - 23.5 mA on each of ``VDD`` and ``VSS``
+     - the sign-off power at 1.2 V
+
+The current is an average over the workload run. The block's supply wires and vias carry it at
+0.25 of the PDK's DC current-density limits at most (``make check-current-density``), so
+the chip grid needs no more than the TopMetal2 straps above to carry it.
 
 Test
 ----
 
-``scan_mode`` = 1 bypasses both reset synchronizers and ``scan_en`` = 1 shifts the eight chains
-at up to 25 MHz. Chains of ``clk`` and of ``axi_clk`` are separate. In functional use tie
-``scan_en`` and ``scan_mode`` to 0.
+``scan_mode`` = 1 bypasses both reset synchronizers and ``scan_en`` = 1 shifts the eight chains at
+up to 25 MHz. Chains 0 to 4 are on ``clk``, with 1,065 or 1,066 flip-flops each, and chains 5 to 7
+on ``axi_clk``, with 877 each. No chain mixes the two clocks. In functional use tie ``scan_en`` and
+``scan_mode`` to 0. ``scan_in[7:0]`` may then toggle, since the scan multiplexers ignore them,
+and ``scan_out[7:0]`` stay at 0. Every clock gate opens while ``scan_en`` is 1.
 
 Low power use
 -------------
 
 With every stream disabled and no cells offered, only the clock trunks, the cell input's skid
-buffer, the AXI front end and the synchronizers are clocked. Poll ``STATUS`` rather than the
-per-stream registers, since a core-side read wakes the core for a few cycles.
+buffer, the AXI front end and the synchronizers are clocked, and every gated clock stops within
+10 ``clk`` cycles of the last transfer (see the specification, Clock gating). Poll ``STATUS``
+rather than the per-stream registers, since a core-side read wakes the core for a few cycles.

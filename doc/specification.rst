@@ -516,7 +516,9 @@ The plan also put Metal5 straps over the spine. Straps parallel to the rails can
 rail under them, and straps on the rails need Metal1 to Metal5 via stacks along whole rows, which
 block the vertical routing. Straps between the rails, joined to TopMetal1 only, do work, but they
 carry no current that TopMetal1 does not, and they cost placement 34 more tracks of overflow. The
-spine therefore has none. The drop on the grid without them is under 0.2% (see the run records).
+spine therefore has none. On the grid without them the drop is 0.16% and the supply wires and vias
+carry at most 0.25 of the PDK's DC current-density limits at the workload's power. The worst is
+on a cell's Metal1 supply pin; the rails reach 0.18.
 
 Both clock trees are rooted at the north gap, where every clock port gets a buffer. The unit clock
 gates stand on a trunk from the north gap to the centre of the coefficient channel, and the
@@ -528,6 +530,10 @@ each other, since paths between them are timed. Each SRAM clock pin is brought 0
 of the mean register arrival by a delay buffer at the pin or by hanging its clock gate one level
 earlier.
 
+As built, the insertion delay to every sink at the slow corner is 2.624 ns on ``clk`` and
+2.317 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.017 ns apart, and the
+SRAM clock pins lead the mean by 0.547 to 0.699 ns (``make clock-report``).
+
 Scan
 ----
 
@@ -535,10 +541,76 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) and every clock gate 
 driven by ``scan_en`` (``sg13g2_slgcp_1``). There are eight chains, balanced within each clock, none
 mixing the two clocks and none ending on a synchronizer's first stage. The scan ports stand in the
 RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.
+Chains 0 to 4 hold 1,065 or 1,066 flip-flops of ``clk`` each, and chains 5 to 7 hold 877 flip-flops
+of ``axi_clk`` each. While ``scan_en`` is 0, the scan inputs are ignored and may toggle, and functional mode
+times them with a 3.9 ns budget against both clocks.
 
 RTL freeze
 ----------
 
-The RTL is frozen from commit 17eddaa. The whole sign-off run on the routed layout asked for no RTL
-change: every later fix was in the testbench, the constraints or the layout flow. A later RTL
-change must cite the report, review finding or failing test that calls for it.
+The RTL is frozen from commit 17eddaa. Neither whole sign-off run on the routed layout asked for an
+RTL change: every later fix was in the testbench, the constraints or the layout flow. The closure
+after the freeze timed the scan inputs in functional mode, repaired hold to 0.08 ns in the ECO and
+wrote the GDS without dates. A later RTL change must cite the report, review finding or failing
+test that calls for it.
+
+How the targets were met
+------------------------
+
+Figures are from the whole sign-off run of 20:16 to 20:51 UTC on 2026-12-25 (``make signoff``
+with ``--record`` at commit 625e91b) unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - target
+     - how it was met
+     - result
+   * - 103 MHz core clock, 0.3 ns setup uncertainty
+     - ``N`` = 3 MAC columns; the history read stage kept free of logic; capture registers held at
+       the SRAM pins by placement regions; SRAM clock pins led by 0.5 to 0.7 ns
+     - setup slack +1.657 ns at the slow corner
+   * - hold, 50 ps, fast corner too
+     - repair at both corners in the flow, and to 0.08 ns in the ECO on extracted parasitics
+     - hold slack +0.084 ns
+   * - port budgets
+     - budgets counted from the mean clock arrival; port registers at the pins
+     - met on every port; port register skew within the sign-off bound
+   * - outline 1.4:1, 53%
+     - core sized from the first synthesis and frozen with the RTL
+     - die 2,684.64 x 1,927.80 um, 5,175,372 um2
+   * - Metal1 to TopMetal1
+     - routing layers capped at TopMetal1, supply pins on TopMetal1
+     - no TopMetal2 shape
+   * - static IR drop 3%
+     - TopMetal1 straps every 75.6 um, joined to the rails and to Metal5 over the SRAMs
+     - 0.16% at the workload's power
+   * - insertion delay 2.7 ns
+     - trees rooted at the north gap, unit gates on a trunk, 150 ps slew aim
+     - clk 2.624 ns, axi_clk 2.317 ns
+   * - idle power 15%
+     - clock gates on every unit, each closing within 10 cycles of the last transfer
+     - 5.63% (1.002 mW against 17.80 mW)
+   * - 4.1 M/s
+     - ``N`` = 3, one estimate every 22 read cycles (4.68 M/s peak)
+     - 4.669 M/s in the ``workload`` run
+   * - full scan
+     - every flip-flop a scan flip-flop, eight chains, every gate with a test enable
+     - shift slack +21.35 ns; chains flushed in ``make scan-shift``
+
+Sign-off
+--------
+
+``make signoff`` rebuilds the layout from a clean checkout and runs ``signoff run
+signoff/enid_che.toml`` and the project's own scripts: four-state simulation of the RTL and final
+netlist, scan shift through every chain, the clock report (insertion delay to every sink, the two
+trees' offset and the SRAM clock leads), the floorplan check, the TopMetal2 check, the idle power
+ratio, the supply current density, and the views with their check. ``make release`` adds the
+sign-off command's release bars.
+
+No run analyses crosstalk or noise, electromigration on signal nets, the inside of the SRAMs (DRC
+and LVS take them as black boxes) or the PDK's density rules. The PDK's extra DRC rules are left
+out of the regular and release runs, as the sign-off command allows above 10,000 cells, and ran
+once on the final layout (``make drc-full``, record "DRC with the extra rules"). The IR-drop figure
+assumes a chip TopMetal2 grid of one strap per net every 100 um.

@@ -141,3 +141,80 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - 0
      - 1,020,155
      - whole sign-off
+   * - 17:37
+     - place, scan inputs timed in functional mode (``build/flow_scan``)
+     - b5caa92
+     - placement
+     - +0.187
+     - 0
+     - -
+     - 26
+     - -
+     - 967,454
+     - closure
+   * - 17:41 to 18:05
+     - whole sign-off of that layout (``build/so_scan``)
+     - b5caa92
+     - sign-off
+     - +1.648
+     - 0
+     - +0.048
+     - 56
+     - 0
+     - 1,021,700
+     - closure
+   * - 18:11 to 18:19
+     - ECO hold margin 0.08 ns, ``--only slack,clocks`` (``build/so_scan2_slack``)
+     - 3d546a3
+     - sign-off timing
+     - +1.657
+     - 0
+     - +0.084
+     - 56
+     - 0
+     - 1,025,911
+     - closure
+   * - 18:18 to 18:51
+     - drc with the PDK's extra rules (``make drc-full``)
+     - 3d546a3
+     - drc
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRC with the extra rules
+   * - 18:24 to 18:27
+     - ``make views`` and the view check, 16:29 layout
+     - 3d546a3
+     - views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - hand-off views
+   * - 19:17 to 20:07
+     - ``make signoff`` from a clean clone (``/var/cache/enid_che/rel1``)
+     - 2881e50
+     - sign-off, own scripts, views
+     - +1.657
+     - 0
+     - +0.084
+     - 56
+     - 0
+     - 1,025,900
+     - closure (only the record check failed, before the new exception count was recorded)
+   * - 20:16 to 20:51
+     - ``make signoff`` with ``--record`` (sign-off 20:16 to 20:31)
+     - 625e91b
+     - sign-off, own scripts, views
+     - +1.657
+     - 0
+     - +0.084
+     - 56
+     - 0
+     - 1,025,911
+     - closure; SIGNOFF PASS, 29 checks

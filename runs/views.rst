@@ -426,3 +426,10 @@ What the check leaves out
   models are not checked. There is no typical-corner model.
 - The layout predates the commit that times ``scan_in[7:0]`` in functional mode. The views time them
   with the current constraints on that layout.
+
+Final layout
+------------
+
+The views of the final layout were built and checked again inside ``make signoff`` of 20:16 to
+20:51 UTC (commit 625e91b, record "Closure"): ``make views`` and ``make check-views`` passed at both
+corners within the 0.06 ns tolerance, and both view checks' selftests passed.
