@@ -218,3 +218,14 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - 0
      - 1,025,911
      - closure; SIGNOFF PASS, 29 checks
+   * - 20:53 to 21:48
+     - ``make release`` from a clean checkout (sign-off 20:56 to 21:11, release run 21:32 to 21:48)
+     - dbd37af
+     - release
+     - +1.657
+     - 0
+     - +0.084
+     - 56
+     - 0
+     - 1,025,911
+     - release notes; SIGNOFF PASS at the release bars, nothing open

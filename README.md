@@ -17,7 +17,8 @@ The block is signed off: the whole run of `signoff run signoff/enid_che.toml` on
 ended in `SIGNOFF PASS` (29 checks passed), and the project's own sign-off scripts passed. Figures
 are from the whole sign-off run of 20:16 to 20:51 UTC on 2026-12-25 (`make signoff` with `--record`
 at commit 625e91b, the sign-off command itself from 20:16 to 20:31), unless the row names another
-run. The release run (`make release` from a clean checkout) is given in the 1.0 release notes. The
+run. `make release` from a clean checkout of commit dbd37af ended in `SIGNOFF PASS` with nothing
+open (release run 21:32 to 21:48 UTC) and gave the same figures; the 1.0 release notes give it. The
 slow corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V, -40 C) too.
 
 | target | required | measured | run |
@@ -41,7 +42,7 @@ slow corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V, -40
 | coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 with the second bench; 27 of 30 and 19 of 20 by the main bench alone, which binds at a release | sign-off |
 | DRC and LVS | no marker, no mismatch | clean, SRAMs as black boxes | sign-off |
-| DRC with the PDK's extra rules | no marker | 862 rules, no marker | `make drc-full`, 18:18 to 18:51 UTC (runs/) |
+| DRC with the PDK's extra rules | no marker | 862 rules, no marker | `make drc-full`, 18:18 to 18:51 UTC (record "DRC with the extra rules" in runs/) |
 
 The size is the one target that is well off its estimate. The number of MAC columns was set to 3,
 the value whose first synthesis came nearest 32,000 cells. Every column count gave over 52,000
@@ -69,7 +70,7 @@ None of these holds up the sign-off or the release.
 - Two mutants survive in the general draw. Neither can change an output (runs/, record
   "Mutants"). The clock-gate checks stand in a second bench, because the sign-off command's bench
   rule bars the probe from the main bench; at a release only the main bench counts (27 of 30, 19 of
-  20).
+  20), and the two clock-gate mutants then survive too.
 - The 32,000-cell estimate is missed, as above.
 
 ## What no run analyses
