@@ -424,8 +424,10 @@ What the check leaves out
   Sign-off extracts its own; its port slacks were not compared with the models.
 - Pulse width, minimum period, clock-tree path arcs, limits (transition, capacitance) and power in the
   models are not checked. There is no typical-corner model.
-- The layout predates the commit that times ``scan_in[7:0]`` in functional mode. The views time them
-  with the current constraints on that layout.
+- The run above used the layout from before the scan inputs were timed in functional mode; the
+  final layout's views passed the same check (see Final layout below).
+- The timers of the view writer and of OpenSTA differ by up to 0.04 ns on one path, so the 0.06 ns
+  tolerance cannot catch a model error of about 25 ps, such as a driving cell counted into every arc.
 
 Final layout
 ------------

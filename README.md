@@ -76,14 +76,16 @@ None of these holds up the sign-off or the release.
 ## What no run analyses
 
 - Crosstalk and noise: there is no signal-integrity analysis.
-- Electromigration on signal nets. Only the supply grid is held to the PDK's current limits.
+- Electromigration on signal nets. Only the supply grid is held to the PDK's current limits, and
+  only to their DC average values, with no temperature derating and no RMS or peak limit.
 - The SRAMs' insides: DRC and LVS treat the PDK's SRAMs as black boxes.
 - The PDK's density rules, and its extra DRC rules in the regular and release runs (they ran once,
   in `make drc-full`, on the final layout).
 - The IR-drop figure rests on a chip TopMetal2 grid of one strap per net every 100 um, as the
   integration notes assume, not on the chip's real grid.
 - The hand-off timing models cover functional mode only, and the view check compares port slacks,
-  not pulse widths, limits or power.
+  not pulse widths, limits or power. Its 0.06 ns tolerance cannot catch a model error of about
+  25 ps.
 
 ## Documents
 
