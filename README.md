@@ -72,6 +72,11 @@ None of these holds up the sign-off or the release.
   rule bars the probe from the main bench; at a release only the main bench counts (27 of 30, 19 of
   20), and the two clock-gate mutants then survive too.
 - The 32,000-cell estimate is missed, as above.
+- Known behaviour, left as designed: a cell handed over at the edge where a core reset acts is
+  discarded without a count, and the tracker's sums are shared by all streams, so the demodulator
+  must not interleave two streams within one symbol (both stated in the interface document). Inside
+  the block, the coefficient store repeats an AXI coefficient access every cycle until its answer
+  returns, up to about five SRAM accesses of the same word, which costs a little power.
 
 ## What no run analyses
 
