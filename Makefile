@@ -26,6 +26,7 @@ include tools/tools.mk
 include mk/checks.mk
 include mk/ci.mk
 include mk/power.mk
+include mk/power_breakdown.mk
 include mk/drc_full.mk
 include mk/views.mk
 include mk/views_layout.mk
@@ -203,6 +204,8 @@ signoff:
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-tm2 $(MAKE) --no-print-directory check-tm2; \
 	step power-ratio $(MAKE) --no-print-directory power-ratio; \
+	step power-breakdown $(MAKE) --no-print-directory power-breakdown; \
+	step power-breakdown-selftest $(MAKE) --no-print-directory power-breakdown-selftest; \
 	step current-density $(MAKE) --no-print-directory check-current-density SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	step current-density-selftest $(MAKE) --no-print-directory check-current-density-selftest SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	step views $(MAKE) --no-print-directory views; \
