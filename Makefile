@@ -158,7 +158,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	mv -f $(FLOW_DIR)/final_new.gds $@
 
 # clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
-CLOCK_INSERTION_LIMIT ?= 2.7
+CLOCK_INSERTION_LIMIT ?= 2.65
 clock-report: $(FLOW_DIR)/final.def
 	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SPEF=$(FLOW_DIR)/final_slow.spef \
 	  $(call layout_step,scripts/clock_report.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/clock_report)

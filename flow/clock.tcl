@@ -65,6 +65,12 @@ foreach port $scan_clocks {
     }
     set load_x [expr {$sum_x / $count}]
     set load_y [expr {$sum_y / $count}]
+    if {$clock_gate_place eq "loads"} {
+      $gate setLocation $load_x $load_y
+      $gate setPlacementStatus PLACED
+      puts "clock: gate $name of $count loads moved to their centre"
+      continue
+    }
     set down_y [expr {min(max($load_y, $trunk_y), $trunk_top)}]
     set across_x [expr {min(max($load_x, $trunk_x), $trunk_end)}]
     if {hypot($load_x - $trunk_x, $load_y - $down_y) <= hypot($load_x - $across_x, $load_y - $trunk_y)} {
@@ -80,7 +86,8 @@ detailed_placement
 
 # build both trees from the north gap
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew
+  -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_buffer \
+  -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
 # move the root buffers of both trees to the mouth of the north gap, at the head of the trunk

@@ -167,7 +167,7 @@ proc lead_sram_clocks {sinks lead_min lead_max update} {
 # The aim of the adjustments is narrower, but one delay buffer at an SRAM pin moves it by up to 0.2 ns once
 # routed, so holding the layout to the aim would only trade one side of it for the other.
 proc clocks_settled {sinks} {
-  global scan_clocks clock_balance_tolerance clock_sram_lead
+  global scan_clocks clock_balance_tolerance clock_sram_lead clock_insertion_limit
   lassign $clock_sram_lead lead_min lead_max
   set means {}
   foreach clock $scan_clocks {
@@ -182,5 +182,82 @@ proc clocks_settled {sinks} {
       set settled 0
     }
   }
+  if {[lindex [latest_register_arrival $sinks] 0] > $clock_insertion_limit} {
+    set settled 0
+  }
   return $settled
+}
+
+# latest rising clock arrival at any register of the clocks, at the slow corner, with its pin
+proc latest_register_arrival {sinks} {
+  set latest 0.0
+  set latest_pin ""
+  foreach sink [dict get $sinks register] {
+    lassign $sink clock pin
+    set late [lindex [clock_arrival $pin slow] 1]
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin $pin
+    }
+  }
+  list $latest $latest_pin
+}
+
+# hold the insertion delay to the aim: while the latest register comes later, upsize the clock buffer of the
+# longest delay on its way from the clock port, one size at a time
+# Clock gates have one size, so the way goes through them. A buffer at the largest size, or one that a step
+# made no faster, is passed over.
+proc cap_clock_insertion {sinks aim update} {
+  global clock_upsize
+  set block [ord::get_db_block]
+  set passed {}
+  for {set step 0} {$step < 40} {incr step} {
+    lassign [latest_register_arrival $sinks] latest pin
+    if {$latest <= $aim} {
+      puts [format "clock: latest register at %.3f ns, aim %.3f ns" $latest $aim]
+      return
+    }
+    # buffers on the way back to the port, with the delay of each
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set net [[$inst findITerm [get_name $pin]] getNet]
+    set best ""
+    set best_delay 0.0
+    while {$net ne "NULL"} {
+      set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      if {$driver eq ""} break
+      set cell [$driver getInst]
+      set input [lindex [lmap iterm [$cell getITerms] {
+        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [get_pins [$cell getName]/[[$iterm getMTerm] getName]]] ? $iterm : [continue]}
+      }] 0]
+      if {$input eq ""} break
+      set master [[$cell getMaster] getName]
+      if {[dict exists $clock_upsize $master] && [$cell getName] ni $passed} {
+        set out_pin [get_pins [$cell getName]/[[$driver getMTerm] getName]]
+        set in_pin [get_pins [$cell getName]/[[$input getMTerm] getName]]
+        set delay [expr {[lindex [clock_arrival $out_pin slow] 1] - [lindex [clock_arrival $in_pin slow] 1]}]
+        if {$delay > $best_delay} {
+          set best $cell
+          set best_delay $delay
+        }
+      }
+      set net [$input getNet]
+    }
+    if {$best eq ""} {
+      error [format "clock: the latest register comes at %.3f ns, over the aim of %.3f ns, and no buffer on its way can grow" $latest $aim]
+    }
+    set master [[$best getMaster] getName]
+    set larger [dict get $clock_upsize $master]
+    replace_cell [get_cells [$best getName]] $larger
+    puts [format "clock: latest register at %.3f ns; %s, %.3f ns, grows from %s to %s" $latest [$best getName] \
+      $best_delay $master $larger]
+    eval $update
+    set after [lindex [latest_register_arrival $sinks] 0]
+    if {$after >= $latest} {
+      replace_cell [get_cells [$best getName]] $master
+      lappend passed [$best getName]
+      puts "clock: [$best getName] made the latest register no earlier and stays $master"
+      eval $update
+    }
+  }
+  error "clock: insertion still over the aim after 40 steps"
 }

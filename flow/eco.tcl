@@ -52,12 +52,13 @@ for {set round 1} {$round <= 3} {incr round} {
   # balance the trees and lead the SRAM clock pins again, since the routed clock nets differ from their estimates
   balance_clock_trees $sinks $chain_x $chain_y {}
   lead_sram_clocks $sinks {*}$clock_sram_lead_aim {}
+  cap_clock_insertion $sinks $clock_insertion_aim {}
 
   # repair what the extraction shows
-  # Hold is repaired to 0.08 ns here, since sign-off's own extraction reads up to 7 ps less hold than the
-  # flow's on the scan paths at the fast corner.
+  # Hold is repaired to 0.09 ns here, since sign-off's own extraction reads up to 7 ps less hold than the
+  # flow's on the scan paths at the fast corner, and the block keeps 0.08 ns of hold at sign-off.
   repair_timing -setup -setup_margin $clock_setup_margin
-  repair_timing -hold -hold_margin 0.08
+  repair_timing -hold -hold_margin 0.09
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -187,7 +187,7 @@ foreach {store pattern} [list history $regions_history_wrapper coef $regions_coe
     set edge_y [expr {$side eq "south" ? [row_floor [expr {[$box yMin] - $halo}]] - $gap : [row_ceil [expr {[$box yMax] + $halo}]] + $gap}]
     dict for {index registers} $segments {
       set members [concat $registers [absorb_logic $registers]]
-      set needed [expr {[placed_area $members] / ($regions_strip_density * $length * $row_height)}]
+      set needed [expr {[placed_area $members] / ([dict get $regions_strip_density $store] * $length * $row_height)}]
       set rows [expr {max($regions_strip_rows_min, int(ceil($needed)))}]
       set deepest [expr {max($deepest, $rows)}]
       set depth [expr {$rows * $row_height}]

@@ -14,7 +14,7 @@ file delete -force $out.congestion.rpt $out.drc.rpt $out.antenna.rpt
 dict for {layer adjustment} $route_groute_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out.congestion.rpt -verbose
+global_route -critical_nets_percentage $route_critical_nets -congestion_report_file $out.congestion.rpt -verbose
 
 # repair timing on the global routes
 global_route -start_incremental

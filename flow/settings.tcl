@@ -51,11 +51,12 @@ set regions_coef_wrapper {^u_coef\.bank\[(\d+)\]\.u_ram\.}
 set regions_dout_pins A_DOUT*
 set regions_cell_padding 2
 set regions_strip_length 80.0
-set regions_strip_density 0.7
+# The coefficient strips stand where the channel's traffic meets the banks' pin edges, and are packed looser.
+set regions_strip_density {history 0.7 coef 0.5}
 set regions_strip_rows_min 3
 set regions_strip_gap_rows 1
 set regions_channel_registers {{^u_mac_array\.} {^u_history\.col_[iq]\[} {^u_coef\.coef_word\[}}
-set regions_channel_density 0.6
+set regions_channel_density 0.5
 set check_capture_distance 150.0
 set check_array_registers u_mac_array.*
 set check_channel_overhang 300.0
@@ -102,12 +103,22 @@ set port_buffer_cells sg13g2_buf_*
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+# Leaf clusters may span 150 um, so that most leaves drive the eight sinks that the fanout limit allows: at 60 um
+# the tree had 2,730 buffers for 7,968 sinks and drew 6.0 mW of full48's 17.8 (runs/power.rst).
+set clock_cluster_diameter 150
 # The leaves aim at 150 ps of slew at the slow corner rather than the library's 84 ps, whose shorter stages gave a
 # tree that missed the 2.7 ns insertion cap once the capture strips stood along the far ends of the banks.
 set clock_max_slew 0.15
 set clock_leaf_gates {u_regs.*}
-set clock_insertion_limit 2.7
+# unit clock gates stand on the trunk (trunk) or at the centre of their loads (loads, a trial in runs/power.rst)
+set clock_gate_place trunk
+# Leaves are driven by this smaller buffer, whose eight sinks at most keep it within the slew aim; it draws about
+# half the internal energy of sg13g2_buf_4.
+set clock_leaf_buffer sg13g2_buf_2
+set clock_insertion_limit 2.65
+# The ECO holds the latest register to this aim by upsizing clock buffers on its way, each to the next size.
+set clock_insertion_aim 2.55
+set clock_upsize {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_tolerance 0.06
 set clock_sram_lead {0.5 0.7}
@@ -121,6 +132,9 @@ set clock_sram_hold_uncertainty 0.15
 
 # routing and fill
 set route_groute_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Timing-driven global routing keeps the critical nets on their shortest ways through the crowded gcells; the
+# slack is large enough to let every net go round them.
+set route_critical_nets 0
 set route_antenna_diode sg13g2_antennanp
 set route_antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
