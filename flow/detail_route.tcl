@@ -16,11 +16,57 @@ proc route_in_detail {out} {
 
     # take out the wires of the nets at the violations, which the next round routes anew
     set channel [open $out.drc.rpt]
-    set names [lsort -unique [regexp -all -inline -- {net:\S+} [read $channel]]]
+    set text [read $channel]
     close $channel
-    foreach name $names {
-      set net [[ord::get_db_block] findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [lsort -unique [regexp -all -inline -- {net:\S+} $text]] {
+      set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    # From the second round on, a violation that rerouting did not clear lies at a pin that has no room: the
+    # cells on its nets get a site of room on each side and are placed again, and all their nets are rerouted.
+    if {$round >= 2 && [llength $nets]} {
+      set cells {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend cells $inst
+          }
+        }
+      }
+      set cells [lsort -unique $cells]
+      if {[llength $cells]} {
+        global_route -start_incremental
+        set before [dict create]
+        foreach inst [$block getInsts] {
+          dict set before $inst [$inst getLocation]
+        }
+        set_placement_padding -instances [get_cells [lmap inst $cells { $inst getName }]] -left 1 -right 1
+        detailed_placement
+        foreach inst [$block getInsts] {
+          if {[dict exists $before $inst] && [dict get $before $inst] eq [$inst getLocation]} continue
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+              lappend nets $net
+            }
+          }
+          puts "route: [$inst getName] placed again"
+        }
+        foreach net [lsort -unique $nets] {
+          if {[$net getWire] eq "NULL"} continue
+          odb::dbWire_destroy [$net getWire]
+          puts "route: wires of [$net getName] taken out"
+        }
+        global_route -end_incremental
+      }
+    }
+    foreach net [lsort -unique $nets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       puts "route: wires of [$net getName] taken out"
     }

@@ -59,6 +59,10 @@ for {set round 1} {$round <= 3} {incr round} {
   # flow's on the scan paths at the fast corner, and the block keeps 0.08 ns of hold at sign-off.
   repair_timing -setup -setup_margin $clock_setup_margin
   repair_timing -hold -hold_margin 0.09
+  # Hold repair can leave a delay cell driving a long wire to an SRAM pin, over the pin's slew limit, and the
+  # repair of that takes some hold back, which a second hold repair restores.
+  repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+  repair_timing -hold -hold_margin 0.09
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

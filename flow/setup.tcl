@@ -49,6 +49,9 @@ proc read_constraints {} {
   }
   # The enable settles long before a shift at 40 ns, so its setup paths are left to sign-off's shift mode.
   set_false_path -setup -from [get_ports $scan_enable_port]
+  # Shift mode times the reset inputs' hold against the tester's budget, which the functional constraints leave
+  # out, so the flow times it too and hold repair reaches them.
+  unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
   check_constraints
 }
 if {[file extension $flow_input] eq ".odb"} {
