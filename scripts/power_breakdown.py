@@ -273,8 +273,8 @@ def table(run, corner, result):
         parts = result["units"].get(key, Counter())
         row = "".join(f" {parts[group] * 1e3:>8.3f}" for group, _ in GROUPS)
         lines.append(f"{label:<58}{row} {sum(parts.values()) * 1e3:>8.3f}")
-    if result["unplaced"]:
-        lines.append(f"cells that reach no unit, counted at the top level: {result['unplaced'] * 1e3:.4f} mW")
+    if abs(result["unplaced"]) > 1e-9:
+        lines.append(f"cells that reach no unit, counted at the top level: {result['unplaced'] * 1e6:.3f} uW")
     return lines
 
 
