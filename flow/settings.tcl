@@ -59,7 +59,10 @@ set regions_channel_registers {{^u_mac_array\.} {^u_history\.col_[iq]\[} {^u_coe
 set regions_channel_density 0.5
 set check_capture_distance 150.0
 set check_array_registers u_mac_array.*
-set check_channel_overhang 300.0
+# At 50% density, and lower under the deeper coefficient strips, the channel spills 406 um past each end of the
+# coefficient banks (1,596 um for their 784 um), so the check lets the MAC array registers stand up to 420 um
+# past them.
+set check_channel_overhang 420.0
 
 # power grid
 set pdn_rail_width 0.44
