@@ -23,6 +23,51 @@ set chain_y [expr {[$pin_box yMin] / double($dbu) - 60}]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
 
+  # take out cells that drive nothing, such as a buffer that placement's repair left behind, and then the cells
+  # that fed only them; the nets that lose a load are routed again
+  # A net without a load has no parasitics, so the hand-off views would leave it unannotated.
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+      set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+      if {![llength $outputs]} continue
+      set used 0
+      foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+          odb::dbNet_destroy $net
+        } else {
+          lappend inputs $net
+          $iterm disconnect
+        }
+      }
+      puts "eco: [$inst getName] ([[$inst getMaster] getName]) drove nothing and is taken out"
+      odb::dbInst_destroy $inst
+      foreach net $inputs {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+
   # buffer SRAM outputs whose load is over the kit's limit, at the pin
   # Timing repair would take the buffers out again, since the platform's views give no usable limit, so they
   # are kept from it.
