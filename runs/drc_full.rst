@@ -43,3 +43,19 @@ the density rules were not checked, as in the regular run. The regular configura
 
 An earlier start of the same target, on the layout before the scan inputs were timed, was stopped
 when that layout was replaced, and gave no result.
+
+Release 1.1 layout
+------------------
+
+``make drc-full`` ran again on the release 1.1 layout (commit 2b386f5, built in the working copy at
+eight threads), from 01:55 to 02:31 UTC on 2026-12-26. Its GDS (SHA-256 be66d825...) equals, byte for
+byte, the one that the 1.1 release run built from a clean checkout.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2207 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
+
+No marker, so nothing was fixed.

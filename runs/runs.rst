@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, newest last. Times are UTC on 2026-12-25. Slack is at the slow
+Every run that decided something, newest last. Times are UTC on 2026-12-25 unless a row gives the
+26th. Slack is at the slow
 corner and hold at the fast corner; a dash means the stage does not give the figure. Placement
 runs have ideal clocks. Overflow is the global route's, in tracks. Area is the standard-cell area.
 
@@ -229,3 +230,91 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - 0
      - 1,025,911
      - release notes; SIGNOFF PASS at the release bars, nothing open
+   * - 22:49 to 00:10 (26th)
+     - power recovery trials A to X5, one worktree each (record "Power breakdown and recovery")
+     - fbd48b9 with trial settings
+     - global route, some to final
+     - +0.15 to +1.66
+     - 0
+     - -
+     - 5 to 1,376
+     - 0
+     - -
+     - power breakdown and recovery
+   * - 23:06 to 23:20
+     - ``make power-breakdown`` on the 1.0 layout, sign-off's parasitics
+     - 7ab50cd
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power breakdown and recovery (baseline)
+   * - 00:35 to 00:38 (26th)
+     - ``make finish``, release 1.1 layout
+     - 09e85c2
+     - final
+     - +1.631
+     - 0
+     - +0.115 (sign-off)
+     - 12
+     - 0
+     - 1,014,137
+     - power breakdown and recovery
+   * - 00:43 to 01:37 (26th)
+     - ``make release`` from a clean checkout
+     - 09e85c2
+     - sign-off, own scripts
+     - +1.724
+     - 0
+     - +0.115
+     - 12
+     - 0
+     - 1,014,140
+     - SIGNOFF PASS, 29 checks; the floorplan check failed on its channel bound and the view check on a net without parasitics, so the release stopped after ``make signoff``
+   * - 01:06 to 01:50 (26th)
+     - ``make release`` from a clean checkout, stopped by hand in ``make signoff``
+     - c16162c
+     - sign-off
+     - -
+     - -
+     - -
+     - 12
+     - -
+     - -
+     - its layout had the same net without parasitics, so it could not pass the view check
+   * - 01:46 to 01:52 (26th)
+     - ``make finish``, ``make views``, sign-off ``--only slack,electrical``
+     - 2b386f5
+     - views
+     - +1.724
+     - 0
+     - +0.116
+     - 12
+     - 0
+     - 1,014,032
+     - release 1.1 layout; views passed
+   * - 01:55 to 02:31 (26th)
+     - drc with the PDK's extra rules (``make drc-full``), 1.1 layout
+     - 2b386f5
+     - drc
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRC with the extra rules
+   * - 01:55 to 03:01 (26th)
+     - ``make release SIGNOFF_FLAGS=--record`` from a clean checkout (sign-off 01:57 to 02:13, release run 02:47 to 03:01)
+     - 2b386f5
+     - release
+     - +1.724
+     - 0
+     - +0.116
+     - 12
+     - 0
+     - 1,014,032
+     - release 1.1 notes; SIGNOFF PASS at the release bars, nothing open
