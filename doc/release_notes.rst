@@ -8,9 +8,11 @@ SRAMs and two 512x64 coefficient SRAMs.
 Delivered
 ---------
 
-The release is the repository at commit dbd37af. Later commits change only documents and run
-records, so their checkouts build the same release. Nothing built is committed, so every view is
-rebuilt from that checkout with ``make release`` (or ``make signoff`` and ``make views``):
+The release is the repository at commit dbd37af. Commits up to fbd48b9 change only documents and
+run records, so their checkouts build the same release; release 1.0 is still built from a checkout
+of commit fbd48b9. Later commits belong to release 1.1 (the Enid-CHE 1.1 release notes). Nothing
+built is committed, so every view is rebuilt from that checkout with ``make release`` (or ``make
+signoff`` and ``make views``):
 
 .. list-table::
    :header-rows: 1

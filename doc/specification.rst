@@ -461,8 +461,11 @@ clock and reset pins enter. The scan pins enter through the south gap between ba
 
 Read-capture and per-bank address and data registers lie along each macro's pin edge, held there by
 placement regions cut by pin position, so that every capture register stands over the ``DOUT`` pin
-that it captures. A region in the channel holds the MAC array, the column operand registers and the
-coefficient word. Every macro has a halo of 40 um, and no logic stands between a macro and the core
+that it captures; the history strips are packed to 70% and the coefficient strips to 50%, since the
+channel's traffic meets the coefficient banks' pin edges. A region in the channel holds the MAC array,
+the column operand registers and the coefficient word, packed to 50% and spilling sideways into the
+spine as far as it needs (1,596 um wide as built, 406 um past each end of the banks). Every macro has
+a halo of 40 um, and no logic stands between a macro and the core
 edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the block.
 
 .. list-table::
@@ -516,23 +519,28 @@ The plan also put Metal5 straps over the spine. Straps parallel to the rails can
 rail under them, and straps on the rails need Metal1 to Metal5 via stacks along whole rows, which
 block the vertical routing. Straps between the rails, joined to TopMetal1 only, do work, but they
 carry no current that TopMetal1 does not, and they cost placement 34 more tracks of overflow. The
-spine therefore has none. On the grid without them the drop is 0.16% and the supply wires and vias
-carry at most 0.25 of the PDK's DC current-density limits at the workload's power. The worst is
-on a cell's Metal1 supply pin; the rails reach 0.18.
+spine therefore has none. On the grid without them the drop is 0.10% and the supply wires and vias
+carry at most 0.18 of the PDK's DC current-density limits at the workload's power (release 1.1). The
+worst is on a cell's Metal1 supply pin; the rails reach 0.11.
 
 Both clock trees are rooted at the north gap, where every clock port gets a buffer. The unit clock
 gates stand on a trunk from the north gap to the centre of the coefficient channel, and the
 register file's gates stand beside their registers, so that with every stream disabled and the
 AXI port polling only the trunks, the skid buffer, the AXI front end and the synchronizers are
-clocked. The tree aims at 150 ps of slew at the slow corner, which keeps the insertion delay under
-2.7 ns on both clocks. A chain of buffers at the root of the earlier tree balances the two trees to
-each other, since paths between them are timed. Each SRAM clock pin is brought 0.5 to 0.7 ns ahead
-of the mean register arrival by a delay buffer at the pin or by hanging its clock gate one level
-earlier.
+clocked. The tree aims at 150 ps of slew at the slow corner. Its leaves gather up to eight sinks, the
+fanout limit, within 150 um, and are driven by ``sg13g2_buf_2``; the levels above use
+``sg13g2_buf_4`` to ``sg13g2_buf_16``. A chain of buffers at the root of the earlier tree balances the
+two trees to each other, since paths between them are timed. Each SRAM clock pin is brought 0.5 to
+0.7 ns ahead of the mean register arrival by a delay buffer at the pin or by hanging its clock gate
+one level earlier. On the routed layout, the ECO holds the latest register to 2.55 ns by upsizing the
+clock buffer of the longest delay on its way, so that the insertion delay stays under 2.65 ns on
+both clocks.
 
-As built, the insertion delay to every sink at the slow corner is 2.624 ns on ``clk`` and
-2.317 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.017 ns apart, and the
-SRAM clock pins lead the mean by 0.547 to 0.699 ns (``make clock-report``).
+As built (release 1.1), the insertion delay to every sink at the slow corner is 2.484 ns on ``clk``
+and 2.333 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.050 ns apart, and the
+SRAM clock pins lead the mean by 0.547 to 0.642 ns (``make clock-report``). The trees have
+2,070 buffers and draw 4.63 mW of full48's standard-cell power at the slow corner
+(``make power-breakdown``), against 2,730 buffers and 5.99 mW at release 1.0.
 
 Scan
 ----
@@ -557,8 +565,8 @@ test that calls for it.
 How the targets were met
 ------------------------
 
-Figures are from the whole sign-off run of 20:16 to 20:51 UTC on 2026-12-25 (``make signoff``
-with ``--record`` at commit 625e91b) unless a row names another run.
+Figures are from the release run of release 1.1 (``make release`` from a clean checkout of commit
+2b386f5, 2026-12-26) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +578,11 @@ with ``--record`` at commit 625e91b) unless a row names another run.
    * - 103 MHz core clock, 0.3 ns setup uncertainty
      - ``N`` = 3 MAC columns; the history read stage kept free of logic; capture registers held at
        the SRAM pins by placement regions; SRAM clock pins led by 0.5 to 0.7 ns
-     - setup slack +1.657 ns at the slow corner
+     - setup slack +1.724 ns at the slow corner
    * - hold, 50 ps, fast corner too
-     - repair at both corners in the flow, and to 0.08 ns in the ECO on extracted parasitics
-     - hold slack +0.084 ns
+     - repair at both corners in the flow, the reset inputs included as shift mode times them, and
+       to 0.09 ns in the ECO on extracted parasitics
+     - hold slack +0.116 ns
    * - port budgets
      - budgets counted from the mean clock arrival; port registers at the pins
      - met on every port; port register skew within the sign-off bound
@@ -585,19 +594,26 @@ with ``--record`` at commit 625e91b) unless a row names another run.
      - no TopMetal2 shape
    * - static IR drop 3%
      - TopMetal1 straps every 75.6 um, joined to the rails and to Metal5 over the SRAMs
-     - 0.16% at the workload's power
-   * - insertion delay 2.7 ns
-     - trees rooted at the north gap, unit gates on a trunk, 150 ps slew aim
-     - clk 2.624 ns, axi_clk 2.317 ns
+     - 0.10% at the workload's power
+   * - insertion delay 2.65 ns (1.1; 2.7 ns at 1.0)
+     - trees rooted at the north gap, unit gates on a trunk, 150 ps slew aim, the ECO's cap at
+       2.55 ns
+     - clk 2.484 ns, axi_clk 2.333 ns
    * - idle power 15%
      - clock gates on every unit, each closing within 10 cycles of the last transfer
-     - 5.63% (1.002 mW against 17.80 mW)
+     - 5.59% (0.916 mW against 16.38 mW)
+   * - full-load power, 1.1: full48 at most 16.0 mW of standard cells
+     - leaves filled to the fanout limit on ``sg13g2_buf_2`` drivers
+     - missed: 16.38 mW (17.80 mW at 1.0); see the README's open items
+   * - sign-off power, 1.1: no higher than 28.16 mW
+     - as above
+     - 26.29 mW, workload run, typical corner
    * - 4.1 M/s
      - ``N`` = 3, one estimate every 22 read cycles (4.68 M/s peak)
      - 4.669 M/s in the ``workload`` run
    * - full scan
      - every flip-flop a scan flip-flop, eight chains, every gate with a test enable
-     - shift slack +21.35 ns; chains flushed in ``make scan-shift``
+     - shift slack +21.31 ns; chains flushed in ``make scan-shift``
 
 Sign-off
 --------
@@ -606,11 +622,11 @@ Sign-off
 signoff/enid_che.toml`` and the project's own scripts: four-state simulation of the RTL and final
 netlist, scan shift through every chain, the clock report (insertion delay to every sink, the two
 trees' offset and the SRAM clock leads), the floorplan check, the TopMetal2 check, the idle power
-ratio, the supply current density, and the views with their check. ``make release`` adds the
-sign-off command's release bars.
+ratio, the power breakdown, the supply current density, and the views with their check. ``make
+release`` adds the sign-off command's release bars.
 
 No run analyses crosstalk or noise, electromigration on signal nets, the inside of the SRAMs (DRC
 and LVS take them as black boxes) or the PDK's density rules. The PDK's extra DRC rules are left
 out of the regular and release runs, as the sign-off command allows above 10,000 cells, and ran
-once on the final layout (``make drc-full``, record "DRC with the extra rules"). The IR-drop figure
+on the final layout of each release (``make drc-full``, record "DRC with the extra rules"). The IR-drop figure
 assumes a chip TopMetal2 grid of one strap per net every 100 um.
