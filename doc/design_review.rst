@@ -2,7 +2,8 @@ Enid-CHE design review
 ======================
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked
-concrete cases through it. A second review of the plan added the cases S1 to S4. Each row gives the
+concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of
+release 1.2's clock gates by load enable added G1 to G3. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 Test names are testbench runs (``+test=NAME``), and run names are records in runs/.
 
@@ -129,3 +130,36 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - A configuration change waits until every accepted cell has finished its history accesses,
        then clears and applies.
      - ``live``: reconfiguration with gain-reference cells waiting behind a low ``est_ready``.
+   * - G1
+     - The plan placed every new gate beside its registers, but the flow moves each gate whose clock
+       is the ``clk`` port to the trunk. ``u_cell_input.u_dropped_gate`` stands about 800 um from its
+       16 registers at the west pins.
+     - minor
+     - The gate stays on the trunk, since placed beside its registers it would need a branch of
+       ``clk`` to the west edge that toggles in every cycle, idle included. Only its gated clock
+       runs to the registers. The specification's clock tree section says so.
+     - Sign-off timing and ``make clock-report`` on the routed layout; ``idle`` with the clock-gate
+       probe (every gate still during the ``STATUS`` polls).
+   * - G2
+     - The plan named the skid buffer's gates ``entry[k].u_gate``, but the skid array is itself
+       called ``entry`` in that scope, so the design would not elaborate and a gate table written
+       from the plan would not match the probes.
+     - minor
+     - The generate block is ``entry_slot``, in the RTL, the specification's gate table and the
+       testbench's.
+     - The clock-gate bench (``idle``, ``workload``, ``core_reset``, ``both_resets``): 185 gates
+       probed, 185 in the table.
+   * - G3
+     - The plan gave the clock edges of release 1.0's full48 activity as the baseline of release
+       1.1.
+     - minor
+     - The run record "Clock gating by load enable" counts the edges again on release 1.1's full48
+       and workload activity, before and after the gates.
+     - Run record "Clock gating by load enable".
+
+The same review worked through idle and mode changes, enable timing at the slow corner, scan shift,
+resets in mid-traffic and the insertion delay, and found no other fault. Every new enable is the old
+load condition in the same cycle under the same parent clock, no enable depends on the registers
+that its gate clocks, and only the two counters that take a reset have gates that a reset opens.
+These are covered by the clock-gate bench, sign-off's setup, hold and gating checks at both corners,
+the four-state and scan shift simulations of the final netlist, and the equivalence proof.

@@ -11,6 +11,9 @@ cycles, where ``W`` is ``ceil(64 / N)`` rounded up to an even number (22, 16 and
 and 5). This release is built with ``N`` = 3, so ``W`` is 22 and ``ID`` reads 0x454E1603. Cycle
 counts in this document are core (``clk``) cycles unless they name ``axi_clk``.
 
+Release 1.2 added clock gates inside the block and changed nothing that this document describes.
+Every port's cycle behaviour, every register and the reset timing are as in release 1.1.
+
 Ports
 -----
 

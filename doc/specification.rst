@@ -303,6 +303,15 @@ during a reset exactly where the registers behind it take that reset. Since an A
 the core as well, it opens the core's gates too. The other gates clock only data registers, which
 take no reset.
 
+Since release 1.2, 45 more gates clock a register group only in the cycles in which it loads. Each
+takes the group's load enable, or the valid bit of its pipeline stage, and the registers behind it
+load on every edge that it passes. Valid bits and flags stay on the unit clock, so no gate depends
+on a register that it clocks. The write data registers in front of the SRAMs and in the scheduler
+load only for a write, because nothing reads them in another cycle. A group narrower than 8 bits
+keeps its enable, since a gate draws about half a register's clock power on every edge of its parent
+clock and adds a sink to the tree. The run record "Clock gating by load enable" gives each group
+with its width and its enable's duty in the full48 and workload runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 12 20 28 8 8
@@ -397,6 +406,115 @@ take no reset.
      - a load of their stage
      - 0
      - core, AXI for the 53 of the tracker's sums, pilot history and per-stream state, no for the others
+   * - ``u_scheduler.u_write_data_gate``
+     - clock of the scheduler's ``u_out_gate``
+     - history write data and write half
+     - a history write issued (any bit of the next write enables)
+     - 0
+     - no
+   * - ``u_scheduler.u_outside_gate``
+     - scheduler clock
+     - count of cells outside the spectrum
+     - a cell taken outside the spectrum, or a core reset
+     - 0
+     - core, AXI
+   * - ``u_cell_input.entry_slot[k].u_gate``, 2
+     - clock of ``u_cell_input.u_gate_data``
+     - skid buffer entry ``k``
+     - a cell in the port register written into entry ``k``
+     - 0
+     - no
+   * - ``u_cell_input.u_dropped_gate``
+     - ``clk``
+     - count of dropped cells
+     - a cell dropped, or a core reset
+     - 0
+     - core, AXI
+   * - ``u_pilot_unit.u_slope_gate``
+     - pilot unit clock
+     - slope stage
+     - a cell from the skid buffer
+     - 0
+     - no
+   * - ``u_pilot_unit.u_ramp_gate``
+     - pilot unit clock
+     - ramp stage
+     - a cell in the slope stage
+     - 0
+     - no
+   * - ``u_pilot_unit.u_stored_gate``
+     - pilot unit clock
+     - stored pilot sent for rotation
+     - a stored pilot sent for rotation
+     - 0
+     - no
+   * - ``u_rotator.u_input_gate``, ``u_table_gate``, ``u_product_gate``, ``u_sum_gate`` and
+       ``u_out_gate`` in ``u_pilot_unit`` and ``u_output_stage``, 10
+     - clock of the unit
+     - one rotator stage (the table stage with the sine and cosine register)
+     - a valid entering that stage
+     - 0
+     - no
+   * - ``u_mac_array.u_product_gate``
+     - MAC array clock
+     - column products, first and last flags, tag
+     - a MAC cycle issued (``in_valid``)
+     - 0
+     - no
+   * - ``u_mac_array.u_sum_gate``
+     - MAC array clock
+     - column sum, flags, tag
+     - a valid product stage
+     - 0
+     - no
+   * - ``u_mac_array.u_acc_gate``
+     - MAC array clock
+     - accumulators
+     - a valid sum stage
+     - 0
+     - no
+   * - ``u_mac_array.u_tag_gate``
+     - MAC array clock
+     - tag of the finished estimate
+     - the last sum of an estimate
+     - 0
+     - no
+   * - ``u_mac_array.u_out_gate``
+     - MAC array clock
+     - rounded result and tag
+     - an estimate finished in the accumulators
+     - 0
+     - no
+   * - ``u_output_stage.entry[k].u_gate``, 4
+     - output stage clock
+     - FIFO entry ``k``
+     - a rotated estimate written into entry ``k``
+     - 0
+     - no
+   * - ``u_output_stage.u_port_gate``
+     - output stage clock
+     - estimate port data
+     - an estimate loaded into the port register
+     - 0
+     - no
+   * - ``u_address_gate`` of each bank, 6 and 2
+     - history or coefficient clock
+     - SRAM address register
+     - an access requested
+     - 0
+     - no
+   * - ``u_write_gate`` of each bank, 6 and 2
+     - history or coefficient clock
+     - SRAM write data (and write half of a history bank)
+     - a write requested
+     - 0
+     - no
+   * - ``u_coef.u_access_gate``
+     - coefficient clock
+     - AXI read data of the coefficient store
+     - an AXI coefficient read's word captured
+     - 0
+     - no
 
 Each unit's last input comes before the estimate or AXI response that it serves, so with no
 traffic every gated clock is still. Every gated clock has stopped 10 ``clk`` cycles after the
@@ -536,6 +654,15 @@ one level earlier. On the routed layout, the ECO holds the latest register to 2.
 clock buffer of the longest delay on its way, so that the insertion delay stays under 2.65 ns on
 both clocks.
 
+The gates by load enable of release 1.2 hang below the unit gates as sinks of the unit trees, and
+placement puts each beside its registers, since it is timed and connected like any other cell. The
+tree builder then builds each gate's own leaves from its registers, in clusters of up to eight sinks
+within 150 um, the same as the other leaves. A gated register therefore sits one gate deeper than
+before, but it loses the leaf buffer that it shared with other groups, and the leaves below a gate
+are short. The one new gate whose clock is the ``clk`` port, ``u_cell_input.u_dropped_gate``, is
+moved to the trunk with the unit gates, so that only its gated clock runs to the west pins and no
+branch of ``clk`` toggles there in idle.
+
 As built (release 1.1), the insertion delay to every sink at the slow corner is 2.484 ns on ``clk``
 and 2.333 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.050 ns apart, and the
 SRAM clock pins lead the mean by 0.547 to 0.642 ns (``make clock-report``). The trees have
@@ -561,6 +688,11 @@ RTL change: every later fix was in the testbench, the constraints or the layout 
 after the freeze timed the scan inputs in functional mode, repaired hold to 0.08 ns in the ECO and
 wrote the GDS without dates. A later RTL change must cite the report, review finding or failing
 test that calls for it.
+
+Release 1.2 changed the RTL once, to add the gates by load enable. The power breakdown of release
+1.1 called for it: at full load the registers drew 9.07 of the 16.38 mW of standard-cell power, and
+most of that went to clock edges of registers that did not load. No function, port or register
+changed, and the design review's rows G1 to G3 cover the change.
 
 How the targets were met
 ------------------------

@@ -42,7 +42,9 @@ module enid_cell_input (
   logic [63:0]            enable_table;
   logic [ENTRY_WIDTH-1:0] port_entry;
 
-  logic [1:0][ENTRY_WIDTH-1:0] entry;
+  logic [ENTRY_WIDTH-1:0] entry [2];
+  logic [1:0]             entry_clk;
+  logic                   dropped_clk;
   logic                   write_pointer;
   logic                   read_pointer;
   logic [1:0]             count;
@@ -107,10 +109,22 @@ module enid_cell_input (
     end
   end
 
-  always_ff @(posedge data_clk) begin
-    if (port_valid) begin
-      entry[write_pointer] <= port_entry;
+  // clock each entry only when it is written
+  for (genvar k = 0; k < 2; k++) begin : entry_slot
+    logic [ENTRY_WIDTH-1:0] data;
+
+    enid_clock_gate u_gate (
+      .clk     (data_clk),
+      .enable  (port_valid & (write_pointer == 1'(k))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      data <= port_entry;
     end
+
+    assign entry[k] = data;
   end
 
   // release to the pilot unit
@@ -148,10 +162,17 @@ module enid_cell_input (
   assign idle = ~port_valid & (count == 2'd0) & (credits == 2'(SCHED_FIFO_DEPTH));
 
   // dropped cells
-  always_ff @(posedge clk) begin
+  enid_clock_gate u_dropped_gate (
+    .clk     (clk),
+    .enable  (rst | release_drop),
+    .scan_en (scan_en),
+    .gclk    (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
     if (rst) begin
       dropped_count <= '0;
-    end else if (release_drop & (dropped_count != 16'hffff)) begin
+    end else if (dropped_count != 16'hffff) begin
       dropped_count <= dropped_count + 16'd1;
     end
   end

@@ -470,6 +470,7 @@ module enid_che #(
   enid_pilot_unit u_pilot_unit (
     .clk             (pilot_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .ci_valid        (ci_valid),
     .ci_stream       (ci_stream),
     .ci_symbol       (ci_symbol),
@@ -615,6 +616,7 @@ module enid_che #(
   ) u_mac_array (
     .clk        (mac_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .in_valid   (mac_valid),
     .in_first   (mac_first),
     .in_last    (mac_last),
@@ -631,6 +633,7 @@ module enid_che #(
   enid_output_stage u_output_stage (
     .clk           (output_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .mac_out_valid (mac_out_valid),
     .mac_out_i     (mac_out_i),
     .mac_out_q     (mac_out_q),

@@ -17,6 +17,8 @@ module enid_coef_ram (
   logic [63:0] pin_wdata;
   logic        pin_ren;
   logic        read_taken;
+  logic        address_clk;
+  logic        write_clk;
   logic        macro_clk;
   logic        capture_clk;
   logic [63:0] macro_dout;
@@ -32,11 +34,28 @@ module enid_coef_ram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_men) begin
-      pin_addr <= req_addr;
-      pin_wdata <= req_wdata;
-    end
+  // Clock the address only for an access and the write data only for a write. The macro reads its data
+  // input only in a write cycle.
+  enid_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (req_men),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  enid_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (req_men & req_wen),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    pin_addr <= req_addr;
+  end
+
+  always_ff @(posedge write_clk) begin
+    pin_wdata <= req_wdata;
   end
 
   assign pin_ren = pin_men & ~pin_wen;

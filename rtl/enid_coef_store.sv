@@ -33,6 +33,7 @@ module enid_coef_store (
   logic [2:0]             access_valid_delay;
   logic [2:0]             access_read_delay;
   logic [2:0]             access_bank_delay;
+  logic                   access_clk;
 
   // Let an access take the first cycle in which its bank has no estimate read,
   // because estimate reads must never wait or change.
@@ -106,10 +107,16 @@ module enid_coef_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_read_delay[2]) begin
-      acc_rdata <= bank_data[access_bank_delay[2]];
-    end
+  // clock the AXI read data only for an AXI read
+  enid_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (access_read_delay[2]),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    acc_rdata <= bank_data[access_bank_delay[2]];
   end
 
 endmodule

@@ -6,6 +6,7 @@ module enid_mac_array #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic                  in_first,
   input  logic                  in_last,
@@ -49,6 +50,12 @@ module enid_mac_array #(
   logic signed [22:0]   rounded_i;
   logic signed [22:0]   rounded_q;
 
+  logic                 product_clk;
+  logic                 sum_clk;
+  logic                 acc_clk;
+  logic                 tag_clk;
+  logic                 out_clk;
+
   function automatic logic signed [31:0] saturate32(input logic signed [32:0] value);
     if (value[32] != value[31]) begin
       return value[32] ? ACC_MIN : ACC_MAX;
@@ -66,10 +73,47 @@ module enid_mac_array #(
     return value[15:0];
   endfunction
 
+  // Clock each stage's data only for a valid cycle. The flags above stay on the unit clock, so no gate
+  // depends on the registers that it clocks.
+  enid_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  enid_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  enid_clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (sum_valid),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  enid_clock_gate u_tag_gate (
+    .clk     (clk),
+    .enable  (sum_valid & sum_last),
+    .scan_en (scan_en),
+    .gclk    (tag_clk)
+  );
+
+  enid_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (acc_done),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
   // multiply in each column
   for (genvar n = 0; n < N; n++) begin : column
     enid_mac_column u_column (
-      .clk     (clk),
+      .clk     (product_clk),
       .pilot_i (in_pilot_i[n]),
       .pilot_q (in_pilot_q[n]),
       .coef    (in_coef[n]),
@@ -93,12 +137,10 @@ module enid_mac_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      product_first <= in_first;
-      product_last <= in_last;
-      product_tag <= in_tag;
-    end
+  always_ff @(posedge product_clk) begin
+    product_first <= in_first;
+    product_last <= in_last;
+    product_tag <= in_tag;
   end
 
   // add the columns
@@ -111,14 +153,12 @@ module enid_mac_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_i <= column_sum_i;
-      sum_q <= column_sum_q;
-      sum_first <= product_first;
-      sum_last <= product_last;
-      sum_tag <= product_tag;
-    end
+  always_ff @(posedge sum_clk) begin
+    sum_i <= column_sum_i;
+    sum_q <= column_sum_q;
+    sum_first <= product_first;
+    sum_last <= product_last;
+    sum_tag <= product_tag;
   end
 
   // Load the first sum without saturation, because a 31-bit column sum always
@@ -126,29 +166,23 @@ module enid_mac_array #(
   assign acc_next_i = 33'(acc_i) + 33'(sum_i);
   assign acc_next_q = 33'(acc_q) + 33'(sum_q);
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      acc_i <= sum_first ? 32'(sum_i) : saturate32(acc_next_i);
-      acc_q <= sum_first ? 32'(sum_q) : saturate32(acc_next_q);
-    end
+  always_ff @(posedge acc_clk) begin
+    acc_i <= sum_first ? 32'(sum_i) : saturate32(acc_next_i);
+    acc_q <= sum_first ? 32'(sum_q) : saturate32(acc_next_q);
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid & sum_last) begin
-      acc_tag <= sum_tag;
-    end
+  always_ff @(posedge tag_clk) begin
+    acc_tag <= sum_tag;
   end
 
   // round half up and saturate the result
   assign rounded_i = 23'((33'(acc_i) + HALF) >>> 10);
   assign rounded_q = 23'((33'(acc_q) + HALF) >>> 10);
 
-  always_ff @(posedge clk) begin
-    if (acc_done) begin
-      out_i <= saturate16(rounded_i);
-      out_q <= saturate16(rounded_q);
-      out_tag <= acc_tag;
-    end
+  always_ff @(posedge out_clk) begin
+    out_i <= saturate16(rounded_i);
+    out_q <= saturate16(rounded_q);
+    out_tag <= acc_tag;
   end
 
 endmodule

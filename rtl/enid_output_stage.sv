@@ -3,6 +3,7 @@
 module enid_output_stage (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // results from the MAC array
   input  logic        mac_out_valid,
@@ -27,7 +28,7 @@ module enid_output_stage (
   logic [15:0]           rotated_q;
   logic [23:0]           rotated_tag;
 
-  logic [DEPTH-1:0][55:0] fifo;
+  logic [55:0]           fifo [DEPTH];
   logic [1:0]            write_pointer;
   logic [1:0]            read_pointer;
   logic [2:0]            count;
@@ -35,6 +36,8 @@ module enid_output_stage (
   logic                  est_take;
   logic [2:0]            in_flight;
   logic [2:0]            in_flight_next;
+  logic [DEPTH-1:0]      entry_clk;
+  logic                  port_clk;
 
   // restore the ramp
   enid_rotator #(
@@ -42,6 +45,7 @@ module enid_output_stage (
   ) u_rotator (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (mac_out_valid),
     .in_i      (mac_out_i),
     .in_q      (mac_out_q),
@@ -69,10 +73,22 @@ module enid_output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rotated_valid) begin
-      fifo[write_pointer] <= {rotated_tag, rotated_q, rotated_i};
+  // clock each entry only when it is written
+  for (genvar k = 0; k < DEPTH; k++) begin : entry
+    logic [55:0] data;
+
+    enid_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rotated_valid & (write_pointer == 2'(k))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      data <= {rotated_tag, rotated_q, rotated_i};
     end
+
+    assign fifo[k] = data;
   end
 
   // port registers
@@ -86,10 +102,15 @@ module enid_output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      est_data <= fifo[read_pointer];
-    end
+  enid_clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (fifo_read),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    est_data <= fifo[read_pointer];
   end
 
   // credit pulse per estimate taken

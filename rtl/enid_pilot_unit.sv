@@ -3,6 +3,7 @@
 module enid_pilot_unit (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // cells from the input
   input  logic             ci_valid,
@@ -88,6 +89,10 @@ module enid_pilot_unit (
   logic [15:0]          rotated_i;
   logic [15:0]          rotated_q;
 
+  logic                 slope_clk;
+  logic                 ramp_clk;
+  logic                 stored_clk;
+
   // valid pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,48 +116,64 @@ module enid_pilot_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ci_valid) begin
-      slope <= stream_slope;
-      slope_stream <= ci_stream;
-      slope_symbol <= ci_symbol;
-      slope_carrier <= ci_carrier;
-      slope_pilot <= ci_pilot;
-      slope_phase <= ci_phase;
-      slope_first <= ci_first;
-      slope_last <= ci_last;
-      slope_i <= ci_i;
-      slope_q <= ci_q;
-    end
+  // clock each stage's data only for a cell in it
+  enid_clock_gate u_slope_gate (
+    .clk     (clk),
+    .enable  (ci_valid),
+    .scan_en (scan_en),
+    .gclk    (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk) begin
+    slope <= stream_slope;
+    slope_stream <= ci_stream;
+    slope_symbol <= ci_symbol;
+    slope_carrier <= ci_carrier;
+    slope_pilot <= ci_pilot;
+    slope_phase <= ci_phase;
+    slope_first <= ci_first;
+    slope_last <= ci_last;
+    slope_i <= ci_i;
+    slope_q <= ci_q;
   end
 
   // ramp phase of the carrier
   // Only the low ten bits of the product are kept, and these are the same for signed and unsigned operands.
   assign ramp_product = slope_carrier * slope;
 
-  always_ff @(posedge clk) begin
-    if (slope_valid) begin
-      ramp <= ramp_product;
-      ramp_stream <= slope_stream;
-      ramp_symbol <= slope_symbol;
-      ramp_carrier <= slope_carrier;
-      ramp_pilot <= slope_pilot;
-      ramp_phase <= slope_phase;
-      ramp_first <= slope_first;
-      ramp_last <= slope_last;
-      ramp_i <= slope_i;
-      ramp_q <= slope_q;
-    end
+  enid_clock_gate u_ramp_gate (
+    .clk     (clk),
+    .enable  (slope_valid),
+    .scan_en (scan_en),
+    .gclk    (ramp_clk)
+  );
+
+  always_ff @(posedge ramp_clk) begin
+    ramp <= ramp_product;
+    ramp_stream <= slope_stream;
+    ramp_symbol <= slope_symbol;
+    ramp_carrier <= slope_carrier;
+    ramp_pilot <= slope_pilot;
+    ramp_phase <= slope_phase;
+    ramp_first <= slope_first;
+    ramp_last <= slope_last;
+    ramp_i <= slope_i;
+    ramp_q <= slope_q;
   end
 
   // stored pilots
-  always_ff @(posedge clk) begin
-    if (rerot_valid) begin
-      stored_i <= rerot_i;
-      stored_q <= rerot_q;
-      stored_angle <= rerot_angle;
-      stored_tag <= rerot_tag;
-    end
+  enid_clock_gate u_stored_gate (
+    .clk     (clk),
+    .enable  (rerot_valid),
+    .scan_en (scan_en),
+    .gclk    (stored_clk)
+  );
+
+  always_ff @(posedge stored_clk) begin
+    stored_i <= rerot_i;
+    stored_q <= rerot_q;
+    stored_angle <= rerot_angle;
+    stored_tag <= rerot_tag;
   end
 
   // rotate by the negated reference phase plus ramp, or by the stored pilot's angle
@@ -176,6 +197,7 @@ module enid_pilot_unit (
   ) u_rotator (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (rotate_valid),
     .in_i      (rotate_i),
     .in_q      (rotate_q),

@@ -5,6 +5,7 @@ module enid_rotator #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic signed [15:0]   in_i,
   input  logic signed [15:0]   in_q,
@@ -48,6 +49,12 @@ module enid_rotator #(
   logic signed [32:0]   total_i;
   logic signed [32:0]   total_q;
 
+  logic                 input_clk;
+  logic                 table_clk;
+  logic                 product_clk;
+  logic                 sum_clk;
+  logic                 out_clk;
+
   logic                 sum_valid;
   logic signed [17:0]   sum_i;
   logic signed [17:0]   sum_q;
@@ -80,30 +87,63 @@ module enid_rotator #(
     end
   end
 
+  // Clock each stage's data only for a valid one. The valid bits above stay on the unit clock, so no gate
+  // depends on the registers that it clocks.
+  enid_clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  enid_clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (input_valid),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  enid_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (table_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  enid_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  enid_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (sum_valid),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
   // register the inputs
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      input_i <= in_i;
-      input_q <= in_q;
-      input_angle <= in_angle;
-      input_tag <= in_tag;
-    end
+  always_ff @(posedge input_clk) begin
+    input_i <= in_i;
+    input_q <= in_q;
+    input_angle <= in_angle;
+    input_tag <= in_tag;
   end
 
   // look up cosine and sine
   enid_sincos u_sincos (
-    .clk   (clk),
+    .clk   (table_clk),
     .angle (input_angle),
     .cos   (cos),
     .sin   (sin)
   );
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      table_i <= input_i;
-      table_q <= input_q;
-      table_tag <= input_tag;
-    end
+  always_ff @(posedge table_clk) begin
+    table_i <= input_i;
+    table_q <= input_q;
+    table_tag <= input_tag;
   end
 
   // Split each 16 x 16 product into a high and a low byte of the sine or cosine, because a whole
@@ -114,18 +154,16 @@ module enid_rotator #(
   assign sin_low = $signed({1'b0, sin[7:0]});
 
   // form the partial products
-  always_ff @(posedge clk) begin
-    if (table_valid) begin
-      product_ic_high <= table_i * cos_high;
-      product_qs_high <= table_q * sin_high;
-      product_is_high <= table_i * sin_high;
-      product_qc_high <= table_q * cos_high;
-      product_ic_low <= table_i * cos_low;
-      product_qs_low <= table_q * sin_low;
-      product_is_low <= table_i * sin_low;
-      product_qc_low <= table_q * cos_low;
-      product_tag <= table_tag;
-    end
+  always_ff @(posedge product_clk) begin
+    product_ic_high <= table_i * cos_high;
+    product_qs_high <= table_q * sin_high;
+    product_is_high <= table_i * sin_high;
+    product_qc_high <= table_q * cos_high;
+    product_ic_low <= table_i * cos_low;
+    product_qs_low <= table_q * sin_low;
+    product_is_low <= table_i * sin_low;
+    product_qc_low <= table_q * cos_low;
+    product_tag <= table_tag;
   end
 
   // add, round half up and scale
@@ -134,21 +172,17 @@ module enid_rotator #(
   assign total_q = ((33'(product_is_high) + 33'(product_qc_high)) <<< 8) + 33'(product_is_low)
                  + 33'(product_qc_low) + 33'(HALF);
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      sum_i <= 18'(total_i >>> 14);
-      sum_q <= 18'(total_q >>> 14);
-      sum_tag <= product_tag;
-    end
+  always_ff @(posedge sum_clk) begin
+    sum_i <= 18'(total_i >>> 14);
+    sum_q <= 18'(total_q >>> 14);
+    sum_tag <= product_tag;
   end
 
   // saturate
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      out_i <= saturate16(sum_i);
-      out_q <= saturate16(sum_q);
-      out_tag <= sum_tag;
-    end
+  always_ff @(posedge out_clk) begin
+    out_i <= saturate16(sum_i);
+    out_q <= saturate16(sum_q);
+    out_tag <= sum_tag;
   end
 
 endmodule

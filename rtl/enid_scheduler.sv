@@ -421,6 +421,8 @@ module enid_scheduler
 
   // history and coefficient requests
   logic         out_clk;
+  logic         write_data_clk;
+  logic         outside_clk;
   logic         out_enable;
   logic         out_read;
   logic         out_first;
@@ -771,10 +773,17 @@ module enid_scheduler
     current_coef_base <= 10'(head_filter * 10'(W));
   end
 
-  always_ff @(posedge clk) begin
+  enid_clock_gate u_outside_gate (
+    .clk     (clk),
+    .enable  (rst | (transfer & ~c_inside)),
+    .scan_en (scan_en),
+    .gclk    (outside_clk)
+  );
+
+  always_ff @(posedge outside_clk) begin
     if (rst) begin
       outside_count <= '0;
-    end else if (transfer & ~c_inside & (outside_count != 16'hffff)) begin
+    end else if (outside_count != 16'hffff) begin
       outside_count <= outside_count + 16'd1;
     end
   end
@@ -1016,10 +1025,21 @@ module enid_scheduler
     .gclk    (out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    bank_addr <= next_addr;
+  // clock the write data only for a write
+  enid_clock_gate u_write_data_gate (
+    .clk     (out_clk),
+    .enable  (next_wen != '0),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     out_wdata <= next_wdata;
     out_whalf <= next_whalf;
+  end
+
+  always_ff @(posedge out_clk) begin
+    bank_addr <= next_addr;
     col_bank <= next_col_bank;
     col_half <= next_col_half;
     col_zero <= next_col_zero;
