@@ -23,9 +23,11 @@ set chain_y [expr {[$pin_box yMin] / double($dbu) - 60}]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
 
-  # take out cells that drive nothing, such as a buffer that placement's repair left behind, and then the cells
-  # that fed only them; the nets that lose a load are routed again
-  # A net without a load has no parasitics, so the hand-off views would leave it unannotated.
+  # take out cells that drive nothing, and then the cells that fed only them; the nets that lose a load are
+  # routed again
+  # Placement no longer leaves such cells, so this is a guard. A net without a load has no parasitics, so the
+  # hand-off views would leave it unannotated.
+  set swept 0
   while 1 {
     set dead {}
     foreach inst [$block getInsts] {
@@ -59,6 +61,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
       }
       puts "eco: [$inst getName] ([[$inst getMaster] getName]) drove nothing and is taken out"
+      incr swept
       odb::dbInst_destroy $inst
       foreach net $inputs {
         if {[$net getWire] ne "NULL"} {
@@ -67,6 +70,8 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
+
+  puts "eco: round $round took out $swept cells that drove nothing"
 
   # buffer SRAM outputs whose load is over the kit's limit, at the pin
   # Timing repair would take the buffers out again, since the platform's views give no usable limit, so they

@@ -3,6 +3,12 @@
 source flow/setup.tcl
 set out $::env(FLOW_OUTPUT)
 
+# give each constant-0 load a tie cell of its own
+# Timing-driven placement would otherwise buffer the shared net into a tree, and the scan stitching takes the scan
+# outputs off one branch of it, which is then left driving nothing. The constant 1 on the flip-flops' resets stays
+# shared, since a tie cell for each of its 8,000 pins would add about 50,000 um2.
+repair_tie_fanout $place_tie_low
+
 # first global placement
 # Timing-driven placement keeps the pilot unit together now that the regions pull the scheduler and the
 # cell input apart.
@@ -11,6 +17,10 @@ global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 # stitch the scan chains by location
 source flow/scan_stitch.tcl
 check_constraints
+
+# take out the buffers that fed only the old scan data pins
+# The first placement buffers nets into them, and the stitching leaves such a buffer without loads.
+eliminate_dead_logic
 
 # place again with the chains and buffer the long nets
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental

@@ -88,6 +88,7 @@ set scan_flow_delay 1.0
 
 # placement
 set place_density 0.62
+set place_tie_low sg13g2_tielo/L_LO
 set place_repair_max_wire 800
 set groute_adjustment {Metal1 0.8 Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.2}
 
