@@ -248,10 +248,23 @@ set fill [fence channel [list $x1 $y1 $x2 $y2] $members]
 puts [format "regions: channel, %d cells (%d registers) in %s x %s um from (%s, %s), %.0f%% full" [llength $members] \
   [llength $registers] [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]] [microns $x1] [microns $y1] [expr {100 * $fill}]]
 
+set channel_y [expr {($y1 + $y2) / 2}]
+
+# keep the mouths of the channel between the banks thin
+# Every bus that enters the channel from the spine turns into it at the banks' ends, where the banks leave it
+# no vertical tracks, and global routing overflows there on Metal3 when the mouths hold the array's cells. The
+# strips at the banks' pin edges stay as they are.
+set mouth_depth [expr {round($regions_mouth_depth * $dbu)}]
+foreach edge [list [lindex $lower 0] [lindex $lower 2]] {
+  set mouth [odb::dbBlockage_create $block [expr {$edge - $mouth_depth}] $y1 [expr {$edge + $mouth_depth}] $y2]
+  $mouth setMaxDensity $regions_mouth_density
+  puts "regions: channel mouth from ([microns [expr {$edge - $mouth_depth}]], [microns $y1]) to\
+    ([microns [expr {$edge + $mouth_depth}]], [microns $y2]) at most $regions_mouth_density% full"
+}
+
 # keep the bands between the stack and the history rows free of cells
 # They carry the buses of the middle history banks round the coefficient banks. Timing-driven placement fills
 # them with logic otherwise, and global routing then overflows at the coefficient banks' corners.
-set channel_y [expr {($y1 + $y2) / 2}]
 dict for {bank macro} [dict get $bank_macros coef] {
   set box [$macro getBBox]
   set band_x1 [expr {[$box xMin] - $halo}]

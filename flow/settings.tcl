@@ -57,6 +57,8 @@ set regions_strip_rows_min 3
 set regions_strip_gap_rows 1
 set regions_channel_registers {{^u_mac_array\.} {^u_history\.col_[iq]\[} {^u_coef\.coef_word\[}}
 set regions_channel_density 0.5
+set regions_mouth_depth 30.0
+set regions_mouth_density 20
 set check_capture_distance 150.0
 set check_array_registers u_mac_array.*
 # At 50% density, and lower under the deeper coefficient strips, the channel spills 406 um past each end of the
