@@ -161,9 +161,17 @@ def main():
     parser = argparse.ArgumentParser(description="clock edges of register groups before and after gating")
     parser.add_argument("--before", required=True, help="power breakdown folder of the earlier netlist")
     parser.add_argument("--after", required=True, help="power breakdown folder of the gated netlist")
+    parser.add_argument("--rename", action="append", default=[],
+                        help="LATER=EARLIER, a register group that the later RTL names otherwise")
     parser.add_argument("--out", required=True)
     parser.add_argument("--rst", required=True, help="the same rows as a reStructuredText table, alike gates merged")
     arguments = parser.parse_args()
+    renamed = {}
+    for value in arguments.rename:
+        later, _, earlier = value.partition("=")
+        if not later or not earlier:
+            fail(f"--rename takes LATER=EARLIER, not {value}")
+        renamed[later] = earlier
     with open(os.path.join(ROOT, "design.json")) as handle:
         period_ns = json.load(handle)["clocks"][0]["period_ns"]
     lines = []
@@ -216,6 +224,7 @@ def main():
             groups = set()
             for inst in behind[gate]:
                 group = group_name(after.registers[inst][0])
+                group = renamed.get(group, group)
                 if group not in width_before:
                     fail(f"{run}: register group {group} is not in the earlier netlist")
                 groups.add(group)
@@ -228,7 +237,7 @@ def main():
         # all registers, and those that 1.1 built with a load enable
         enable_before = sum(edges_before[group] for group in enable_groups)
         enable_after = sum(after.clock_edges(inst) for inst, (name, _) in after.registers.items()
-                           if group_name(name) in enable_groups)
+                           if renamed.get(group_name(name), group_name(name)) in enable_groups)
         all_before = sum(edges_before.values())
         all_after = sum(after.clock_edges(inst) for inst in after.registers)
         if run == RUNS[0]:
