@@ -134,3 +134,23 @@ alone (``build/gates/func2``) leaves four, the same as in ``build/so_full3``:
 - The pilot unit's linger count (``rtl/enid_che.sv``, line 352) and the history gate's reset term
   (line 377). Both change only a clock gate's enable, which no port or register shows. The clock
   gate checks of the second bench catch both; the main bench cannot hold the probe.
+
+Release 1.2
+-----------
+
+The gates by load enable changed the RTL, so the sign-off command drew its mutants anew.
+``signoff run signoff/enid_che.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/func12`` (04:34 to 04:42 UTC on 2026-12-26, commit e5ea344's RTL with the new gate
+table) caught 28 of 30 general and 19 of 20 control mutants with both benches, and 27 of 30 and 18
+of 20 with the main bench alone. Coverage was 100% of lines and 99.0% of branches.
+
+The general survivors are the two listed above, at their new line numbers (survivor 0 at
+``rtl/enid_axi_slave.sv`` line 168 and survivor 10 at ``rtl/enid_cell_input.sv`` line 162). The
+control survivor is new to the sample:
+
+- The coefficient store's waiting flag held at 0 (survivor 111, ``rtl/enid_coef_store.sv`` line 44).
+  The clock bridge holds ``acc_req`` high from the request until ``acc_done``, so a request that an
+  estimate read blocks is issued again in the next cycle without the flag. The flag only adds one
+  more access after ``acc_req`` falls, to the same address with the same data, and its ``acc_done``
+  pulse comes before a new AXI request can cross to the core. By this reasoning, which no proof has
+  checked, it changes no output, so no test can catch it.

@@ -5,6 +5,8 @@ Every run that decided something, newest last. Times are UTC on 2026-12-25 unles
 26th. Slack is at the slow
 corner and hold at the fast corner; a dash means the stage does not give the figure. Placement
 runs have ideal clocks. Overflow is the global route's, in tracks. Area is the standard-cell area.
+The hold of a layout row is the flow's, which adds an uncertainty at the SRAM pins, so sign-off's
+hold, where a row gives it, is higher.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +320,146 @@ runs have ideal clocks. Overflow is the global route's, in tracks. Area is the s
      - 0
      - 1,014,032
      - release 1.1 notes; SIGNOFF PASS at the release bars, nothing open
+   * - 04:12 to 04:15 (26th)
+     - layout with the 45 gates by load enable (``make finish``)
+     - e5ea344's RTL, FIFO entries in one array
+     - GDS
+     - +1.589
+     - 0
+     - +0.102
+     - 2
+     - 0
+     - 971,132
+     - Clock gating by load enable; full48 10.94 mW (``make power-breakdown`` 04:17 to 04:33, flow's extraction)
+   * - 04:26 to 04:29 (26th)
+     - the same, entries in generate blocks
+     - e5ea344
+     - GDS
+     - +1.623
+     - 0
+     - +0.103
+     - 21
+     - 0
+     - 975,953
+     - Clock gating by load enable
+   * - 04:29 to 04:32 (26th)
+     - a tie cell for each constant-0 load
+     - f959fc3
+     - GDS
+     - +1.766
+     - 0
+     - +0.092
+     - 27
+     - 0
+     - 970,851
+     - Clock gating by load enable; the ECO took out no cell
+   * - 04:34 to 04:42 (26th)
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 5cf5804
+     - function
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Mutants: 28 of 30, 19 of 20
+   * - 04:36 to 04:39 (26th)
+     - routability-driven placement, aim 0.9 (trial)
+     - f959fc3 and the trial
+     - GDS
+     - +1.516 (route)
+     - 0
+     - -0.022 (route)
+     - 26
+     - 0
+     - 965,473
+     - Clock gating by load enable: not kept
+   * - 04:36 to 04:41 (26th)
+     - routability-driven placement, aim 0.8, six threads (trial)
+     - f959fc3 and the trial
+     - routing
+     - +1.449
+     - 0
+     - -0.092
+     - 12
+     - 0
+     - 963,875
+     - Clock gating by load enable: not kept, insertion 2.833 ns
+   * - 04:41 to 04:44 (26th)
+     - channel mouths, 30 um, over the strips too (trial)
+     - f959fc3 and the trial
+     - GDS
+     - +1.775
+     - 0
+     - +0.097
+     - 7
+     - 0
+     - 974,010
+     - Clock gating by load enable: not kept
+   * - 04:46 to 04:49 (26th)
+     - channel mouths, 30 um, between the strips
+     - f55d8a3
+     - GDS
+     - +1.511
+     - 0
+     - +0.096
+     - 10
+     - 0
+     - 974,088
+     - Clock gating by load enable; sign-off slack +1.653, hold +0.107 (``--only slack,electrical,clocks`` 04:51 to 04:55)
+   * - 04:47 to 04:50 (26th)
+     - channel mouths, 60 um, seven threads (trial)
+     - f55d8a3 and the trial
+     - GDS
+     - +1.555
+     - 0
+     - +0.056
+     - 6
+     - 0
+     - 968,697
+     - Clock gating by load enable: not kept; sign-off hold +0.095
+   * - 05:01 to 06:16 (26th)
+     - ``make release SIGNOFF_FLAGS=--record`` from a clean checkout (sign-off 05:03 to 05:21, release run 05:58 to 06:16)
+     - f55d8a3
+     - release
+     - +1.653
+     - 0
+     - +0.107
+     - 10
+     - 0
+     - 974,088
+     - release 1.2 notes; SIGNOFF PASS at the release bars, nothing open; full48 11.01 mW
+   * - 05:20 to 05:31 (26th)
+     - CI (``.ci/run``) on a clean clone
+     - f55d8a3
+     - placement
+     - -
+     - -
+     - -
+     - 47
+     - -
+     - 928,169
+     - 5 passed, 0 failed
+   * - 05:39 and 05:53 (26th)
+     - ``make gating-slack`` on the 1.2 and 1.1 release layouts
+     - a251f69
+     - report
+     - +2.474 (gates)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Clock gating by load enable; 1.1 +2.676
+   * - 05:37 to 06:15 (26th)
+     - drc with the PDK's extra rules (``make drc-full``), 1.2 layout
+     - f55d8a3
+     - drc
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRC with the extra rules
