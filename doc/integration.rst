@@ -4,7 +4,7 @@ Enid-CHE integration notes
 Enid-CHE is delivered as one flat hard macro, ``enid_che``, for IHP SG13G2. These notes give what
 you need to place it in the receiver chip: its views, pins, clocks, resets, supplies, power and test
 access. The behaviour at the ports is in the Enid-CHE interface document. Figures come from the
-release run named in the Enid-CHE 1.1 release notes (commit 2b386f5) unless a sentence names another
+release run named in the Enid-CHE 1.2 release notes (commit f55d8a3) unless a sentence names another
 run.
 
 Views
@@ -90,11 +90,11 @@ to each other:
      - insertion delay, slow corner
      - mean arrival at the registers, slow corner
    * - ``clk``
-     - 2.484 ns
-     - 2.135 ns
+     - 2.540 ns
+     - 2.223 ns
    * - ``axi_clk``
-     - 2.333 ns
-     - 2.085 ns
+     - 2.460 ns
+     - 2.278 ns
 
 Balance the neighbouring registers to the mean arrival. The block's budgets count from there, and it
 leaves outside:
@@ -153,7 +153,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply
 vertical TopMetal1 straps, 2.2 um wide, a VDD and VSS pair every 75.6 um over the whole core. The
 chip grid must feed them from horizontal TopMetal2 straps. The block's IR-drop figures assume a
 TopMetal2 strap of each net every 100 um, with every crossing of a TopMetal1 strap and a TopMetal2
-strap of the same net a feed point. On that grid the block's own static drop is 0.10% at the
+strap of the same net a feed point. On that grid the block's own static drop is 0.096% at the
 workload's power, against 3%. The chip's drop from its pads to those crossings comes on top.
 
 Power
@@ -166,21 +166,21 @@ Power
      - value
      - run
    * - full load, 48 streams, standard cells
-     - 16.38 mW (17.80 mW at release 1.0)
+     - 11.01 mW (16.38 mW at release 1.1, 17.80 mW at release 1.0)
      - ``full48`` testbench run on the final netlist with parasitics, slow corner (``make
        power-breakdown``, and ``make power-ratio`` alike)
    * - idle, every stream disabled, AXI polling, standard cells
-     - 0.92 mW (5.6% of full load)
+     - 0.85 mW (7.7% of full load)
      - ``idle`` testbench run, the same way (``make power-ratio``)
    * - sign-off power, SRAMs included
-     - 26.29 mW (28.16 mW at release 1.0)
+     - 19.24 mW (26.29 mW at release 1.1, 28.16 mW at release 1.0)
      - ``workload`` testbench run, sign-off power check at the typical corner
    * - supply current
-     - 21.9 mA on each of ``VDD`` and ``VSS``
+     - 16.0 mA on each of ``VDD`` and ``VSS``
      - the sign-off power at 1.2 V
 
 The current is an average over the workload run. The block's supply wires and vias carry it at
-0.18 of the PDK's DC current-density limits at most (``make check-current-density``), so the
+0.15 of the PDK's DC current-density limits at most (``make check-current-density``), so the
 chip grid needs no more than the TopMetal2 straps above to carry it. ``make power-breakdown`` gives
 the power of each unit and of each group of cells (clock network, registers, logic, repair buffers,
 SRAMs) for the full48 and workload runs.

@@ -621,7 +621,7 @@ edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the 
      - 40 um
      - the router's access to the pin edges, and room for the read-capture regions
    * - utilization
-     - 53.0% at the floorplan, 57.3% routed
+     - 53.0% at the floorplan, 56.3% routed (release 1.2)
      - sizing record, and the final layout of the whole sign-off run
 
 Power grid and clock tree
@@ -637,9 +637,9 @@ The plan also put Metal5 straps over the spine. Straps parallel to the rails can
 rail under them, and straps on the rails need Metal1 to Metal5 via stacks along whole rows, which
 block the vertical routing. Straps between the rails, joined to TopMetal1 only, do work, but they
 carry no current that TopMetal1 does not, and they cost placement 34 more tracks of overflow. The
-spine therefore has none. On the grid without them the drop is 0.10% and the supply wires and vias
-carry at most 0.18 of the PDK's DC current-density limits at the workload's power (release 1.1). The
-worst is on a cell's Metal1 supply pin; the rails reach 0.11.
+spine therefore has none. On the grid without them the drop is 0.096% and the supply wires and vias
+carry at most 0.15 of the PDK's DC current-density limits at the workload's power (release 1.2). The
+worst is on a cell's Metal1 supply pin, and the rails reach 0.15 too, beside a clock buffer.
 
 Both clock trees are rooted at the north gap, where every clock port gets a buffer. The unit clock
 gates stand on a trunk from the north gap to the centre of the coefficient channel, and the
@@ -658,16 +658,17 @@ The gates by load enable of release 1.2 hang below the unit gates as sinks of th
 placement puts each beside its registers, since it is timed and connected like any other cell. The
 tree builder then builds each gate's own leaves from its registers, in clusters of up to eight sinks
 within 150 um, the same as the other leaves. A gated register therefore sits one gate deeper than
-before, but it loses the leaf buffer that it shared with other groups, and the leaves below a gate
-are short. The one new gate whose clock is the ``clk`` port, ``u_cell_input.u_dropped_gate``, is
+before. The leaves below a gate are short, and the mean depth from a clock port to a register rose
+from 11.4 to 11.75 cells, the deepest from 12 to 14. The one new gate whose clock is the ``clk`` port, ``u_cell_input.u_dropped_gate``, is
 moved to the trunk with the unit gates, so that only its gated clock runs to the west pins and no
 branch of ``clk`` toggles there in idle.
 
-As built (release 1.1), the insertion delay to every sink at the slow corner is 2.484 ns on ``clk``
-and 2.333 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.050 ns apart, and the
-SRAM clock pins lead the mean by 0.547 to 0.642 ns (``make clock-report``). The trees have
-2,070 buffers and draw 4.63 mW of full48's standard-cell power at the slow corner
-(``make power-breakdown``), against 2,730 buffers and 5.99 mW at release 1.0.
+As built (release 1.2), the insertion delay to every sink at the slow corner is 2.540 ns on ``clk``
+and 2.460 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.055 ns apart, and the
+SRAM clock pins lead the mean by 0.548 to 0.638 ns (``make clock-report``). Between the clock ports
+and the registers stand 2,219 buffers and inverters and 177 gates (2,058 and 132 at release 1.1).
+The clock network draws 3.73 mW of full48's standard-cell power at the slow corner (``make
+power-breakdown``), against 4.63 mW at release 1.1 and 5.99 mW at release 1.0.
 
 Scan
 ----
@@ -697,8 +698,8 @@ changed, and the design review's rows G1 to G3 cover the change.
 How the targets were met
 ------------------------
 
-Figures are from the release run of release 1.1 (``make release`` from a clean checkout of commit
-2b386f5, 2026-12-26) unless a row names another run.
+Figures are from the release run of release 1.2 (``make release`` from a clean checkout of commit
+f55d8a3, 2026-12-26) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -710,11 +711,11 @@ Figures are from the release run of release 1.1 (``make release`` from a clean c
    * - 103 MHz core clock, 0.3 ns setup uncertainty
      - ``N`` = 3 MAC columns; the history read stage kept free of logic; capture registers held at
        the SRAM pins by placement regions; SRAM clock pins led by 0.5 to 0.7 ns
-     - setup slack +1.724 ns at the slow corner
+     - setup slack +1.653 ns at the slow corner
    * - hold, 50 ps, fast corner too
      - repair at both corners in the flow, the reset inputs included as shift mode times them, and
        to 0.09 ns in the ECO on extracted parasitics
-     - hold slack +0.116 ns
+     - hold slack +0.107 ns
    * - port budgets
      - budgets counted from the mean clock arrival; port registers at the pins
      - met on every port; port register skew within the sign-off bound
@@ -726,26 +727,33 @@ Figures are from the release run of release 1.1 (``make release`` from a clean c
      - no TopMetal2 shape
    * - static IR drop 3%
      - TopMetal1 straps every 75.6 um, joined to the rails and to Metal5 over the SRAMs
-     - 0.10% at the workload's power
-   * - insertion delay 2.65 ns (1.1; 2.7 ns at 1.0)
-     - trees rooted at the north gap, unit gates on a trunk, 150 ps slew aim, the ECO's cap at
-       2.55 ns
-     - clk 2.484 ns, axi_clk 2.333 ns
+     - 0.096% at the workload's power
+   * - insertion delay 2.65 ns (1.1 and 1.2; 2.7 ns at 1.0)
+     - trees rooted at the north gap, unit gates on a trunk, gates by load enable beside their
+       registers, 150 ps slew aim, the ECO's cap at 2.55 ns
+     - clk 2.540 ns, axi_clk 2.460 ns
    * - idle power 15%
      - clock gates on every unit, each closing within 10 cycles of the last transfer
-     - 5.59% (0.916 mW against 16.38 mW)
-   * - full-load power, 1.1: full48 at most 16.0 mW of standard cells
-     - leaves filled to the fanout limit on ``sg13g2_buf_2`` drivers
-     - missed: 16.38 mW (17.80 mW at 1.0); see the README's open items
-   * - sign-off power, 1.1: no higher than 28.16 mW
+     - 7.70% (0.848 mW against 11.01 mW)
+   * - full-load power, 1.2: full48 at most 14.0 mW of standard cells
+     - leaves filled to the fanout limit on ``sg13g2_buf_2`` drivers (1.1); 45 gates by load enable
+       (1.2)
+     - 11.01 mW (16.38 mW at 1.1, 17.80 mW at 1.0)
+   * - sign-off power, 1.2: no higher than 1.1's 26.29 mW
      - as above
-     - 26.29 mW, workload run, typical corner
+     - 19.24 mW, workload run, typical corner
+   * - clock gating checks at the slow corner, 0.3 ns uncertainty
+     - enables taken from registers on the parent clock, one cycle ahead of the load
+     - worst enable slack +2.474 ns (``make gating-slack``)
+   * - global-route overflow, 1.2: no more than 1.1's 12 tracks
+     - channel and strips packed looser (1.1); the channel's mouths at 20% density (1.2)
+     - 10 tracks, detailed routing without a violation
    * - 4.1 M/s
      - ``N`` = 3, one estimate every 22 read cycles (4.68 M/s peak)
      - 4.669 M/s in the ``workload`` run
    * - full scan
      - every flip-flop a scan flip-flop, eight chains, every gate with a test enable
-     - shift slack +21.31 ns; chains flushed in ``make scan-shift``
+     - shift slack +19.19 ns; chains flushed in ``make scan-shift``
 
 Sign-off
 --------

@@ -7,9 +7,10 @@ every cell from a real 4 x 16 filter over that history. An echo-spread tracker p
 filter class. It runs at 103 MHz at the slow corner (1.08 V, 125 C), with an AXI4-Lite port at
 51.5 MHz for its registers and filter coefficients.
 
-This is release 1.1 (see the Enid-CHE 1.1 release notes in doc/): release 1.0 with less power at
-full load, from a new clock tree and placement regions. Function, ports, budgets, outline and RTL are
-those of 1.0. Release 1.0 is still built from commit fbd48b9.
+This is release 1.2 (see the Enid-CHE 1.2 release notes in doc/): release 1.1 with 45 more clock
+gates, each opened by a register group's load enable or its stage's valid bit, which cut the
+full-load power by a third. Function, ports, budgets, outline and memories are those of 1.1.
+Releases 1.0 and 1.1 are still built from commits fbd48b9 and 2b386f5.
 
 ![Enid-CHE layout](doc/layout.png)
 
@@ -17,82 +18,75 @@ those of 1.0. Release 1.0 is still built from commit fbd48b9.
 
 The block is signed off: the whole run of `signoff run signoff/enid_che.toml` on the final layout
 ended in `SIGNOFF PASS` (29 checks passed), and the release run at the release bars too, with nothing
-open. Figures are from `make release` from a clean checkout of commit 2b386f5, started at 01:55
-UTC on 2026-12-26 (whole sign-off 01:57 to 02:13, release run 02:47 to 03:01), unless the row names
-another run. The slow corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V, -40 C)
-too.
+open. Figures are from `make release` from a clean checkout of commit f55d8a3, started at 05:01
+UTC on 2026-12-26 (whole sign-off 05:03 to 05:21, release run 05:58 to 06:16), unless the row
+names another run. The slow corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V,
+-40 C) too.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner | 103 MHz (9.708 ns), 0.3 ns setup uncertainty | setup slack +1.724 ns | sign-off |
+| core clock, slow corner | 103 MHz (9.708 ns), 0.3 ns setup uncertainty | setup slack +1.653 ns | sign-off |
 | AXI4-Lite clock | 51.5 MHz, synchronous | inside the setup figure above | sign-off |
-| hold | 50 ps uncertainty, fast corner too; 1.1 keeps +0.08 ns | worst hold slack +0.116 ns | sign-off |
-| scan shift | 25 MHz | shift setup slack +21.31 ns | sign-off |
+| clock gating checks | met at the slow corner, 0.3 ns setup uncertainty | worst enable slack +2.474 ns (+3.095 ns on a 1.2 gate), 185 gates | sign-off setup; `make gating-slack`, 05:39 UTC on the release layout |
+| hold | 50 ps uncertainty, fast corner too; kept at +0.08 ns | worst hold slack +0.107 ns | sign-off |
+| scan shift | 25 MHz | shift setup slack +19.19 ns | sign-off |
 | cell input, west | 3.9 ns each way | met, budgets from the mean clock arrival | sign-off |
 | estimate output, east | 4.4 ns each way | met | sign-off |
 | AXI4-Lite, north | 9.7 ns each way | met | sign-off |
-| outline | about 1.4:1, frozen die at most 5,180,000 um2 | core 2,664 x 1,905 um (1.40:1), die 2,684.64 x 1,927.80 um, 5,175,372 um2 | sign-off goal `die_area_um2` |
-| starting utilization | 53% | 53.0% at the floorplan, 57.1% routed | sizing record, flow |
+| outline | about 1.4:1, frozen die at most 5,180,000 um2 | core 2,664 x 1,905 um (1.40:1), die 2,684.64 x 1,927.80 um, 5,175,449 um2 | sign-off goal `die_area_um2` |
+| starting utilization | 53% | 53.0% at the floorplan, 56.3% routed | sizing record, flow |
 | layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | `make check-tm2`, view check |
-| static IR drop | 3% per rail | 0.10%, fed at the assumed chip grid | sign-off |
-| supply current density | the PDK's DC limits | worst 0.18 of the limit (Metal1, at a cell supply pin; 0.11 on the rails) | `make check-current-density` |
-| insertion delay | at most 2.65 ns for 1.1 (2.7 ns at 1.0), both clocks | clk 2.484 ns, axi_clk 2.333 ns | `make clock-report` |
-| SRAM clock lead | 0.5 to 0.7 ns ahead of the mean register arrival | 0.547 to 0.642 ns | `make clock-report` |
-| idle power | at most 15% of the full-load figure | 0.916 mW against 16.38 mW, 5.59% (standard cells, slow corner) | `make power-ratio`, final netlist with parasitics |
-| full-load power, 1.1 | full48 standard cells at most 16.0 mW, slow corner | **missed**: 16.38 mW (17.80 mW at 1.0) | `make power-breakdown` |
-| sign-off power, 1.1 | workload run no higher than 1.0's 28.16 mW | 26.29 mW at the typical corner (21.9 mA a rail at 1.2 V) | sign-off |
-| global route, 1.1 | no overflow before detailed routing | **missed**: 12 tracks (56 at 1.0), detailed routing clean | flow, record "Power breakdown and recovery" |
+| static IR drop | 3% per rail | 0.096%, fed at the assumed chip grid | sign-off |
+| supply current density | the PDK's DC limits | worst 0.15 of the limit (Metal1, at a cell supply pin; 0.15 on the rails) | `make check-current-density` |
+| insertion delay | at most 2.65 ns for 1.1 and 1.2 (2.7 ns at 1.0), both clocks | clk 2.540 ns, axi_clk 2.460 ns | `make clock-report` |
+| SRAM clock lead | 0.5 to 0.7 ns ahead of the mean register arrival | 0.548 to 0.638 ns | `make clock-report` |
+| idle power | at most 15% of the full-load figure | 0.848 mW against 11.01 mW, 7.70% (standard cells, slow corner) | `make power-ratio`, final netlist with parasitics |
+| full-load power, 1.2 | full48 standard cells at most 14.0 mW, slow corner | 11.01 mW (16.38 mW at 1.1, 17.80 mW at 1.0) | `make power-breakdown` |
+| sign-off power, 1.2 | workload run no higher than 1.1's 26.29 mW | 19.24 mW at the typical corner (16.0 mA a rail at 1.2 V) | sign-off |
+| global route, 1.2 | no more overflow than 1.1's 12 tracks before detailed routing | 10 tracks, detailed routing clean | flow, record "Clock gating by load enable" |
 | estimate rate | at least 4.1 M/s | 4.669 M/s | testbench `workload` run |
-| size | about 32,000 cells, eight SRAM macros | 52,264 cells, eight SRAMs | sign-off; sizing record |
-| coverage | 90% of lines and of branches | 100% of lines, 99.5% of branches | sign-off |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20 with the second bench; 27 of 30 and 19 of 20 by the main bench alone, which binds at a release | sign-off |
+| size | about 32,000 cells, eight SRAM macros | 47,479 cells, eight SRAMs | sign-off; sizing record |
+| coverage | 90% of lines and of branches | 100% of lines, 99.0% of branches | sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 with the second bench; 27 of 30 and 18 of 20 by the main bench alone, which binds at a release | sign-off |
 | DRC and LVS | no marker, no mismatch | clean, SRAMs as black boxes | sign-off |
-| DRC with the PDK's extra rules | no marker | 862 rules, no marker on the 1.1 layout | `make drc-full`, 01:55 to 02:31 UTC (record "DRC with the extra rules") |
+| DRC with the PDK's extra rules | no marker | 862 rules, no marker on the 1.2 layout | `make drc-full`, 05:37 to 06:15 UTC (record "DRC with the extra rules") |
 
 Of the specification's targets, the size is the one well off its estimate. The number of MAC
-columns was set to 3, the value whose first synthesis came nearest 32,000 cells. Every column count gave over 52,000
-cells, because the two rotators, the register file's read multiplexers and the columns are larger
-than the plan estimated (see the sizing record). The locked ceiling of 64,000 cells holds.
+columns was set to 3, the value whose first synthesis came nearest 32,000 cells. Every column count
+gave over 52,000 cells, because the two rotators, the register file's read multiplexers and the
+columns are larger than the plan estimated (see the sizing record). Release 1.2 has 47,479, since
+the gated registers lost their load-enable multiplexers. The locked ceiling of 64,000 cells holds.
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
 
-## Release 1.1: power at full load
+## Release 1.2: clock gating by load enable
 
-Release 1.1 spends part of 1.0's slack on power at full load. `make power-breakdown` splits the
-full48 and workload power of the final netlist with parasitics by group and by unit; on the 1.0
-layout it put 9.2 of full48's 17.8 mW in the registers, 6.0 in the clock network, 1.7 in logic and
-0.9 in repair buffers (record "Power breakdown and recovery" in runs/). The clock trees now fill
-their leaves to the fanout limit of 8 on `sg13g2_buf_2` drivers, which took the clock network to
-4.63 mW. The channel between the coefficient banks and the banks' capture strips are packed
-looser, so that global routing starts detailed routing with 12 tracks of overflow instead of
-several hundred with the new trees. Setup slack rose to +1.724 ns (+1.657 ns at 1.0), hold to
-+0.116 ns (+0.084 ns), and the insertion delay of `clk` fell to 2.484 ns (2.624 ns).
+Release 1.1's power breakdown put 9.07 of full48's 16.38 mW of standard-cell power in the registers,
+most of it on clock edges of registers that did not load. Release 1.2 clocks 2,692 registers in 45
+groups through gates opened by their load enable or their stage's valid bit: the rotators' and the
+pilot unit's pipeline stages, the MAC array's stages, the output FIFO and skid buffer entries, the
+SRAM address and write data registers, the coefficient store's AXI read data and the two drop
+counters. In full48 the registers now receive 1,289 clock edges a cycle (2,453 at 1.1), and the
+5,479 that had a load enable 409 (1,502). The testbench differs from 1.1 only in its clock-gate table
+(record "Clock gating by load enable" in runs/, and the release notes). Placement now gives each
+constant-0 load a tie cell of its own, so no buffer is left driving nothing, and the mouths of the
+channel between the coefficient banks are kept at 20% density, which holds global-route overflow
+to 10 tracks.
 
 ## Open items
 
 None of these holds up the sign-off or the release.
 
-- Full-load power misses the 1.1 target: full48 draws 16.38 mW of standard cells at the slow
-  corner, against at most 16.0 mW. Three further attempts did not reach it (record "Power breakdown
-  and recovery"): a synthesis setup margin of 0.8 ns for 1.3 lost the setup slack (+0.15 ns at
-  global route) and gained no area; a clock tree of inverters left 61 router violations; smaller
-  buffers at the roots of the unit trees took the insertion delay to 2.87 ns, over 2.65. What limits
-  it: the registers draw 9.1 mW, about 30 fJ for each clock edge pair whether or not they load. In
-  full48 the clock gates, fixed by the locked testbench, deliver 1,502 clock edges a cycle to the
-  5,479 registers that have a load enable, whose outputs change 65 times a cycle. A clock gate on
-  each enable would save up to about 4 mW by that count (an upper bound, since an enable is on more
-  often than its register changes); no gate was added.
-- Global routing ends with 12 tracks of overflow before detailed routing (56 at 1.0), against none
-  for 1.1: 9 on TopMetal1 over the coefficient banks, where long nets from the history banks cross
-  on the one vertical layer above an SRAM, and 3 on Metal1 and Metal3 in the channel. Every such
-  edge has free tracks beyond the router's reserve, and detailed routing ends without a violation.
-  Looser regions, more rounds, a smaller reserve and clock nets kept below TopMetal1 were tried.
+- Global routing ends with 10 tracks of overflow before detailed routing, within 1.2's bound of 12
+  but not none. Every such edge has free tracks beyond the router's reserve, and detailed routing
+  ends without a violation.
 - The spine has no Metal5 straps, which the plan asked for. They carry no current that the
   TopMetal1 straps do not, and cost routing capacity (specification, Power grid and clock tree).
-- Two mutants survive in the general draw. Neither can change an output (runs/, record
-  "Mutants"). The clock-gate checks stand in a second bench, because the sign-off command's bench
-  rule bars the probe from the main bench; at a release only the main bench counts (27 of 30, 19 of
-  20), and the two clock-gate mutants then survive too.
+- Two mutants survive in the general draw and one in the control draw. None can change an output
+  (runs/, record "Mutants"; the control survivor by reasoning only). The clock-gate checks stand in a
+  second bench, because the sign-off command's bench rule bars the probe from the main bench; at a
+  release only the main bench counts (27 of 30, 18 of 20), and the clock-gate mutants then survive
+  too.
 - The 32,000-cell estimate is missed, as above.
 - Known behaviour, left as designed: a cell handed over at the edge where a core reset acts is
   discarded without a count, and the tracker's sums are shared by all streams, so the demodulator
@@ -119,8 +113,8 @@ None of these holds up the sign-off or the release.
 The documents stand in doc/: the Enid-CHE specification (the design as built, its pipeline,
 memories, floorplan, clocking and clock gating, and how each target was met), the Enid-CHE interface
 document (ports, registers, resets and ordering, as you verify them), the integration notes (views,
-pins, budgets, supplies, power and test access), the design review table and the release notes of 1.0
-and 1.1.
+pins, budgets, supplies, power and test access), the design review table and the release notes of 1.0,
+1.1 and 1.2.
 runs/ holds the table of runs and a record of each run that decided something. tools/ says which
 tool runs each step, with its version.
 
@@ -140,6 +134,7 @@ Make `build/` a link to a scratch folder if you want the results outside the che
 | `make release` | `make signoff`, `make views`, then `signoff run signoff/enid_che.toml --release` |
 | `make power-breakdown` | full48 (slow corner) and workload (typical corner) power of the final netlist with parasitics, by group and by unit, into `build/power/breakdown`; `make power-breakdown-selftest` sees it fail on five damaged tables |
 | `make drc-full` | the drc check with the PDK's extra rules on the final GDS (about 35 minutes) |
+| `make gating-slack` | the setup slack of every clock gate's enable at the slow corner, on the final netlist with sign-off's parasitics (a report, after `make signoff`) |
 
 Only `SIGNOFF PASS` from `signoff run signoff/enid_che.toml` is signed off. What is not met stands
 in signoff/pending, each row with its figure; there is none at this release.
