@@ -25,7 +25,8 @@ What changed
   the group's load enable or its stage's valid bit, never by a register that it clocks. The write
   data in front of the SRAMs and in the scheduler now loads only for a write. The specification's
   clock gating table lists every gate with its clock, registers, enable and reset rule, and the
-  design review's rows G1 to G3 cover the change. No port, register or function changed.
+  design review's rows G1 to G3 cover the change. No port or function changed, and every register
+  holds its value in the cycles in which it is read.
 - Testbench. The clock-gate table lists the new gates; nothing else changed (below).
 - Placement. Each constant-0 load gets a tie cell of its own before placement, and buffers left
   without loads by the scan stitching are taken out, so the ECO's sweep for cells that drive nothing
@@ -84,8 +85,7 @@ Release run
 an empty scratch folder, from 05:01 to 06:16 UTC on 2026-12-26. It rebuilt the layout from synthesis
 (05:01 to 05:03); the final GDS (SHA-256 414d72d6...) equals, byte for byte, the one built in the
 working copy and checked with the PDK's extra DRC rules (``make drc-full``, 05:37 to 06:15 UTC: 862
-rules, no marker). The whole sign-off run inside ``make
-signoff`` (05:03 to 05:21) ended in ``SIGNOFF PASS`` with 29 checks passed and wrote the figures to
+rules, no marker). The whole sign-off run inside ``make signoff`` (05:03 to 05:21) ended in ``SIGNOFF PASS`` with 29 checks passed and wrote the figures to
 runs/signoff.csv. Its RTL check proves all but 586 of the 26,273 compare points and rests those, in
 the multipliers, on 20,000 random cycles (595 at 1.1); the equivalence proof of the placed netlist
 in CI is complete. Every script of the project's own passed: four-state simulation, scan shift,
@@ -97,9 +97,10 @@ run, ``signoff run signoff/enid_che.toml --release`` (05:58 to 06:16), ended in:
 
    SIGNOFF PASS enid_che: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Nothing was open, and no pending row exists. ``make gating-slack``, which the release commit does not have yet,
-ran on the release layout at 05:39 UTC, once sign-off had written its parasitics. CI (``.ci/run``) passed on a
-clean clone of f55d8a3 (05:20 to 05:31 UTC): 5 passed, 0 failed.
+Nothing was open, and no pending row exists. ``make gating-slack``, which the release commit does
+not have yet, ran on the release layout at 05:39 UTC, once sign-off had written its parasitics. CI
+(``.ci/run``) passed on clean clones of f55d8a3 (05:20 to 05:31 UTC) and of 662bdf2, which adds
+only scripts outside the build and documents (06:18 to 06:29 UTC): 5 passed, 0 failed each.
 
 Before and after
 ----------------
