@@ -112,6 +112,13 @@ balance_clock_trees $sinks [expr {$trunk_x / double($dbu)}] [expr {[$pin_box yMi
 lead_sram_clocks $sinks {*}$clock_sram_lead_aim {estimate_parasitics -placement}
 detailed_placement
 
+# keep the spare flip-flops and gates from the repairs, now that the trees have taken their clock pins
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets now follow the mean register arrival
 set ::clock_tree_built 1
 read_constraints

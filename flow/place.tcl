@@ -22,8 +22,13 @@ check_constraints
 # The first placement buffers nets into them, and the stitching leaves such a buffer without loads.
 eliminate_dead_logic
 
-# place again with the chains and buffer the long nets
+# place again with the chains
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental
+
+# put the spare clusters among the placed registers and splice their flip-flops into the chains
+source flow/spares.tcl
+
+# buffer the long nets
 estimate_parasitics -placement
 repair_design -max_wire_length $place_repair_max_wire
 detailed_placement

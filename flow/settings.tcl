@@ -57,7 +57,7 @@ set regions_strip_rows_min 3
 set regions_strip_gap_rows 1
 set regions_channel_registers {{^u_mac_array\.} {^u_history\.col_[iq]\[} {^u_coef\.coef_word\[}}
 set regions_channel_density 0.5
-set regions_mouth_depth 30.0
+set regions_mouth_depth 60.0
 set regions_mouth_density 20
 set check_capture_distance 150.0
 set check_array_registers u_mac_array.*
@@ -94,6 +94,35 @@ set place_tie_low sg13g2_tielo/L_LO
 set place_repair_max_wire 800
 set groute_adjustment {Metal1 0.8 Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.2}
 
+# spare cells
+# Clusters stand where a greedy cover of the placed registers puts them, at most 140 um from each, so that every
+# register still has one within the spare check's 150 um once repair and legalization have moved it.
+set spare_prefix spare_
+set spare_cluster {
+  flop sg13g2_sdfrbpq_1 2
+  gate sg13g2_slgcp_1 1
+  inv sg13g2_inv_1 2
+  nand sg13g2_nand2_1 1
+  nor sg13g2_nor2_1 1
+  aoi sg13g2_a21oi_1 1
+  mux sg13g2_mux2_1 1
+  xor sg13g2_xor2_1 1
+  buffer sg13g2_buf_4 1
+}
+set spare_high_pins {RESET_B}
+set spare_tie_low sg13g2_tielo/L_LO
+set spare_tie_high sg13g2_tiehi/L_HI
+set spare_tie_fanout 8
+set spare_reach_plan 140.0
+set spare_reach_limit 150.0
+set spare_grid 20.0
+set spare_spacing 60.0
+# A cluster may stand in a region while the region's rows stay at most 90% full, with the placement's padding.
+set spare_region_fill 0.9
+set spare_share_min 1.5
+set spare_share_max 3.0
+set spare_chain_skip *_reset_sync*
+
 # timing corners of the clock, routing and ECO stages
 # The fast SRAM views are the kit's only fast ones (-55 C), beside the cells at -40 C.
 set stdcell_fast_lib $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -115,7 +144,7 @@ set clock_cluster_diameter 150
 # The leaves aim at 150 ps of slew at the slow corner rather than the library's 84 ps, whose shorter stages gave a
 # tree that missed the 2.7 ns insertion cap once the capture strips stood along the far ends of the banks.
 set clock_max_slew 0.15
-set clock_leaf_gates {u_regs.*}
+set clock_leaf_gates {u_regs.* spare_*}
 # unit clock gates stand on the trunk (trunk) or at the centre of their loads (loads, a trial in runs/power.rst)
 set clock_gate_place trunk
 # Leaves are driven by this smaller buffer, whose eight sinks at most keep it within the slew aim; it draws about
