@@ -37,9 +37,9 @@ FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
 # the floorplan; FLOORPLAN_ARRANGEMENT=side_by_side builds the alternative that was judged against it
 FLOORPLAN_ARRANGEMENT ?= stacked
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/regions.tcl
-PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-test equivalence ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-test check-spares check-spares-selftest equivalence ci-flow clean-flow FORCE
 .PHONY: cts route eco finish views clock-report clock-report-test picture power-sources signoff release
 all: place
 
@@ -98,6 +98,26 @@ check-floorplan-test: $(FLOW_DIR)/place.def
 	  echo "ok: $$case failed the check"; \
 	done
 
+# spare cells of the final layout against the clusters that placement made, and their reach
+check-spares: $(FLOW_DIR)/final.def
+	SPARE_PLAN=$(FLOW_DIR)/place.spares SPARE_SYNTH=$(FLOW_DIR)/synth.v $(call layout_step,scripts/check_spares.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/check_spares)
+	@grep -E '^check_spares:' $(FLOW_DIR)/check_spares.log
+
+# the check must fail on a layout without the channel's clusters, on their count and on their reach
+check-spares-selftest: $(FLOW_DIR)/final.def
+	@echo "check-spares on tests/cases/spares_channel_removed.tcl, expected to fail"
+	@if SPARE_CHECK_DAMAGE=tests/cases/spares_channel_removed.tcl SPARE_PLAN=$(FLOW_DIR)/place.spares SPARE_SYNTH=$(FLOW_DIR)/synth.v \
+	   FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_OUTPUT=$(FLOW_DIR)/spares_case SDC_FILE=$(FUNC_SDC) \
+	   $(PNR_CHECK) scripts/check_spares.tcl > $(FLOW_DIR)/spares_case.out 2>&1; then \
+	  echo "FAIL: the check passed the damaged layout"; exit 1; \
+	fi
+	@grep -E '^(took out|check_spares: FAIL)' $(FLOW_DIR)/spares_case.out | head -6
+	@grep -qE '^check_spares: FAIL [0-9]+ clusters in the layout' $(FLOW_DIR)/spares_case.out || \
+	  { echo "FAIL: the check did not find the missing clusters"; exit 1; }
+	@grep -qE '^check_spares: FAIL [0-9]+ registers within' $(FLOW_DIR)/spares_case.out || \
+	  { echo "FAIL: the check did not find the registers out of reach"; exit 1; }
+	@echo "ok: the damaged layout failed the check on count and reach"
+
 # placed netlist against the RTL
 equivalence: $(FLOW_DIR)/place.def
 	$(call prove_equal,$(FLOW_DIR)/place.v,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/stages)
@@ -150,12 +170,16 @@ $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.def FORCE
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
 	$(call layout_step,flow/finish.tcl,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final)
 	$(call record_run,final)
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
-	$(PYTHON_EXE) flow/stream_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+# merge the layout of DEF $(1) with the cells' and SRAMs' into GDS $(2)
+define stream_gds
+	$(PYTHON_EXE) flow/stream_gds.py --def $(1) --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  $(foreach lef,$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(GDS_SOURCES),--gds $(gds)) \
-	  --out $(FLOW_DIR)/final_new.gds > $(FLOW_DIR)/final_gds.log 2>&1 || { cat $(FLOW_DIR)/final_gds.log; exit 1; }
-	cat $(FLOW_DIR)/final_gds.log
-	mv -f $(FLOW_DIR)/final_new.gds $@
+	  --out $(2).new > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+	cat $(2).log
+	mv -f $(2).new $(2)
+endef
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	$(call stream_gds,$<,$@)
 
 # clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
 CLOCK_INSERTION_LIMIT ?= 2.65
@@ -202,6 +226,7 @@ signoff:
 	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v; \
 	step clock-report $(MAKE) --no-print-directory clock-report; \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step check-spares $(MAKE) --no-print-directory check-spares check-spares-selftest; \
 	step check-tm2 $(MAKE) --no-print-directory check-tm2; \
 	step power-ratio $(MAKE) --no-print-directory power-ratio; \
 	step power-breakdown $(MAKE) --no-print-directory power-breakdown; \

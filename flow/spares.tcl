@@ -319,7 +319,7 @@ foreach candidate $chosen {
   dict for {name inst} $insts {
     if {[string match tie_* $name]} {
       set value [string trimright [string range $name 4 end] 0123456789]
-      set net [odb::dbNet_create $block $prefix$name]
+      set net [odb::dbNet_create $block $prefix[string range $name 4 end]]
       [$inst findITerm [lindex [split [expr {$value eq "low" ? $spare_tie_low : $spare_tie_high}] /] 1]] connect $net
       dict lappend tie_nets $value $net
     }

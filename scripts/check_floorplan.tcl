@@ -226,14 +226,17 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
       }
     }
   }
+  set spares [llength [lmap inst $chain { expr {[string match ${spare_prefix}* [$inst getName]] ? 1 : [continue]} }]]
   judge [expr {[llength $chain] > 0 && [llength $clocks] == 1 && $ends_ok && $reaches}] \
-    "chain $index: [llength $chain] flip-flops on [join $clocks {, }], from $scan_in_port\[$index\] to $scan_out_port\[$index\]"
-  dict lappend lengths [join $clocks] [llength $chain]
+    "chain $index: [llength $chain] flip-flops on [join $clocks {, }], $spares of them spares, from $scan_in_port\[$index\] to $scan_out_port\[$index\]"
+  dict lappend lengths [join $clocks] [expr {[llength $chain] - $spares}]
 }
 judge [expr {$chained == [dict size $scan_flops]}] "$chained of [dict size $scan_flops] scan flip-flops on a chain"
+
+# The stitching balances the design's flip-flops, and the spares join the chain nearest them afterwards.
 dict for {clock counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
-  judge [expr {$spread <= 2}] "chains on $clock balanced within $spread flip-flops"
+  judge [expr {$spread <= 2}] "chains on $clock balanced within $spread of the design's flip-flops"
 }
 
 # read-capture registers at their history bank's DOUT pins

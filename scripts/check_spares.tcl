@@ -1,0 +1,256 @@
+# Enid-CHE spare cell check
+
+source flow/setup.tcl
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc judge {ok what} {
+  global failures
+  if {$ok} {
+    puts "check_spares: pass $what"
+  } else {
+    puts "check_spares: FAIL $what"
+    incr failures
+  }
+}
+
+# damage the layout for the check's own test
+if {[info exists ::env(SPARE_CHECK_DAMAGE)] && $::env(SPARE_CHECK_DAMAGE) ne ""} {
+  puts "check_spares: damaging the layout with $::env(SPARE_CHECK_DAMAGE)"
+  source $::env(SPARE_CHECK_DAMAGE)
+}
+
+# clusters that the placement made
+set plan_file $::env(SPARE_PLAN)
+if {![file readable $plan_file]} {
+  error "check_spares: no cluster list $plan_file"
+}
+set planned {}
+set stream [open $plan_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^cluster (\S+) clock (\S+) at ([-0-9.]+) ([-0-9.]+)$} $line -> name port x y]} {
+    dict set planned $name $port
+  } elseif {[string trim $line] ne ""} {
+    error "check_spares: unread line in $plan_file: $line"
+  }
+}
+close $stream
+puts "check_spares: [dict size $planned] clusters in $plan_file"
+
+# cells of each kind that a cluster holds
+set mix {}
+foreach {kind master count} $spare_cluster {
+  for {set index 0} {$index < $count} {incr index} {
+    dict set mix $kind$index $master
+  }
+}
+
+# spares of the layout by cluster
+set found {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\\d+)_(\[a-z_\]+\\d+)\$" [$inst getName] -> number item]} {
+    dict set found $spare_prefix$number $item $inst
+    incr spare_count
+  }
+}
+
+# logic cells of the synthesized netlist, buffers and ties aside
+set synth_file $::env(SPARE_SYNTH)
+if {![file readable $synth_file]} {
+  error "check_spares: no synthesized netlist $synth_file"
+}
+set stream [open $synth_file]
+set logic 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*(sg13g2_\S+)\s+\S+\s*\(} $line -> master] && ![regexp {^sg13g2_(buf|tie)} $master]} {
+    incr logic
+  }
+}
+close $stream
+if {!$logic} {
+  error "check_spares: no cell read in $synth_file"
+}
+judge [expr {[dict size $found] == [dict size $planned]}] \
+  "[dict size $found] clusters in the layout, [dict size $planned] placed"
+dict for {name port} $planned {
+  if {![dict exists $found $name]} {
+    judge 0 "cluster $name is missing"
+  }
+}
+
+# every cluster holds the plan's mix, untouched
+set incomplete 0
+set moved 0
+dict for {cluster items} $found {
+  dict for {item master} $mix {
+    if {![dict exists $items $item] || [[[dict get $items $item] getMaster] getName] ne $master} {
+      puts "check_spares: $cluster has no $item ($master)"
+      incr incomplete
+    }
+  }
+  dict for {item inst} $items {
+    if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      puts "check_spares: [$inst getName] is free to move or change"
+      incr moved
+    }
+  }
+}
+judge [expr {!$incomplete}] "every cluster holds its [dict size $mix] spare cells, $incomplete missing"
+judge [expr {!$moved}] "every spare is fixed and kept from repair, $moved free"
+set share [expr {100.0 * $spare_count / $logic}]
+judge [expr {$share >= $spare_share_min && $share <= $spare_share_max}] \
+  [format "%d spare cells, %.2f%% of the %d logic cells of synthesis (plan %.1f%% to %.1f%%)" $spare_count $share $logic \
+    $spare_share_min $spare_share_max]
+
+# net that drives a net through buffers, delay cells and inverter pairs, or nothing where an odd count of
+# inverters stands between
+proc source_net {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} break
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq ""} break
+    set master [[[$driver getInst] getMaster] getName]
+    set inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1 || ![regexp {^sg13g2_(buf|dlygate|inv)} $master]} break
+    if {[string match sg13g2_inv* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  expr {$inverted ? "NULL" : $net}
+}
+
+# whether a net reaches a scan data pin or a scan output gate, through buffers and delay cells that hold
+# repair put on the way
+proc feeds_chain {net {depth 0}} {
+  if {$depth > 8 || $net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_gate* [$inst getName]]} {
+      return 1
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+      if {$output ne "" && [feeds_chain [$output getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# spare flip-flops: on a chain, behind their cluster's gate, which is shut in functional operation, opened by
+# the scan enable and clocked from a clock port
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set off_chain 0
+set unclocked 0
+set open_gates 0
+dict for {cluster items} $found {
+  if {![dict exists $items gate0]} continue
+  set gate [dict get $items gate0]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set tied 0
+  set gate_net [[$gate findITerm GATE] getNet]
+  if {$gate_net ne "NULL"} {
+    foreach iterm [$gate_net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq [lindex [split $spare_tie_low /] 0]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied || [source_net [[$gate findITerm SCE] getNet]] ne $scan_enable_net} {
+    puts "check_spares: [$gate getName] is not shut by a tie and opened by $scan_enable_port"
+    incr open_gates
+  }
+  set net [[$gate findITerm CLK] getNet]
+  set port ""
+  for {set depth 0} {$depth < 40 && $net ne "NULL" && $port eq ""} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+      }
+    }
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$port ne "" || $driver eq ""} break
+    set inst [$driver getInst]
+    set clock_input [expr {[[$inst getMaster] getName] eq $clock_gate_cell ? [$inst findITerm CLK] :
+      [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]}]
+    set net [$clock_input getNet]
+  }
+  dict for {item inst} $items {
+    if {![string match flop* $item]} continue
+    if {$gclk eq "NULL" || [[$inst findITerm CLK] getNet] ne $gclk || $port ni $scan_clocks} {
+      puts "check_spares: [$inst getName] is not clocked through its cluster's gate from a clock port"
+      incr unclocked
+    }
+    set scan_data [[$inst findITerm SCD] getNet]
+    set output [[$inst findITerm Q] getNet]
+    if {$scan_data eq "NULL" || $scan_data eq $output || ![feeds_chain $output]} {
+      puts "check_spares: [$inst getName] stands on no scan chain"
+      incr off_chain
+    }
+  }
+}
+judge [expr {!$open_gates}] "cluster gates shut by a tie cell and opened by $scan_enable_port, $open_gates not"
+judge [expr {!$unclocked}] "spare flip-flops clocked through their gates from a clock port, $unclocked not"
+judge [expr {!$off_chain}] "spare flip-flops on the scan chains, $off_chain off them"
+
+# reach: every register within the limit of a spare flip-flop
+set reach [expr {round($spare_reach_limit * $dbu)}]
+set bins {}
+dict for {cluster items} $found {
+  dict for {item inst} $items {
+    if {![string match flop* $item]} continue
+    set box [$inst getBBox]
+    dict lappend bins [list [expr {[$box xCenter] / $reach}] [expr {[$box yCenter] / $reach}]] \
+      [list [$box xCenter] [$box yCenter]]
+  }
+}
+set worst 0.0
+set worst_name ""
+set beyond 0
+set registers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [dict values $scan_swap] || [string match ${spare_prefix}* [$inst getName]]} continue
+  incr registers
+  set box [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set nearest inf
+  set bin_x [expr {$x / $reach}]
+  set bin_y [expr {$y / $reach}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set bin [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
+      if {![dict exists $bins $bin]} continue
+      foreach spot [dict get $bins $bin] {
+        set nearest [expr {min($nearest, hypot([lindex $spot 0] - $x, [lindex $spot 1] - $y))}]
+      }
+    }
+  }
+  set distance [expr {$nearest / double($dbu)}]
+  if {$distance > $spare_reach_limit} {
+    incr beyond
+    if {$beyond <= 10} {
+      puts [format "check_spares: %s is %s um from a spare flip-flop" [$inst getName] \
+        [expr {$nearest eq "inf" ? "over $spare_reach_limit" : [format %.1f $distance]}]]
+    }
+  }
+  if {$nearest ne "inf" && $distance > $worst} {
+    set worst $distance
+    set worst_name [$inst getName]
+  }
+}
+judge [expr {$registers > 0 && !$beyond}] [format "%d registers within %.0f um of a spare flip-flop, %d beyond, farthest %.1f um (%s)" \
+  $registers $spare_reach_limit $beyond $worst $worst_name]
+
+if {$failures} {
+  puts "check_spares: FAIL, $failures findings"
+  exit 1
+}
+puts "check_spares: PASS"
