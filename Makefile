@@ -181,6 +181,38 @@ endef
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	$(call stream_gds,$<,$@)
 
+# metal-only patch: the edits of PATCH on the final layout of ECO_BASE, rerouted and written to ECO_DIR
+ECO_BASE ?= $(FLOW_DIR)
+ECO_DIR ?= build/eco
+PATCH ?=
+.PHONY: eco-patch eco-trial
+eco-patch: $(ECO_DIR)/final.gds
+$(ECO_DIR)/final.inputs: FORCE
+	@test -f "$(PATCH)" || { echo "eco-patch: no patch file '$(PATCH)'"; exit 1; }
+	@test -f $(ECO_BASE)/final.odb || { echo "eco-patch: no base layout $(ECO_BASE)/final.odb"; exit 1; }
+	$(call content_stamp,$(ECO_BASE)/final.odb $(PATCH) flow/patch.tcl $(TIMING_SCRIPTS) $(FUNC_SDC) tools/tools.mk,$(THREADS))
+$(ECO_DIR)/final.def: $(ECO_DIR)/final.inputs
+	cp $(ECO_BASE)/synth.v $(ECO_DIR)/synth.v
+	PATCH_FILE=$(PATCH) $(call layout_step,flow/patch.tcl,$(ECO_BASE)/final.odb,$(ECO_DIR)/final)
+	@grep -E '^patch:' $(ECO_DIR)/final.log
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
+	$(call stream_gds,$<,$@)
+
+# trial of the patch stage on a patch that changes no function: a spare buffer put into one net, judged by the
+# sign-off command's frozen check against the base layout in a scratch copy of this checkout
+ECO_TRIAL_DIR := build/eco_trial
+ECO_TRIAL_PATCH := tests/cases/eco_trial_buffer.patch
+eco-trial: $(FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory eco-patch ECO_DIR=$(ECO_TRIAL_DIR)/layout PATCH=$(ECO_TRIAL_PATCH)
+	rm -rf $(ECO_TRIAL_DIR)/scratch && mkdir -p $(ECO_TRIAL_DIR)/scratch
+	git archive HEAD | tar -x -C $(ECO_TRIAL_DIR)/scratch
+	ln -s $(abspath $(ECO_TRIAL_DIR)) $(ECO_TRIAL_DIR)/scratch/build
+	cp $(FLOW_DIR)/final.def $(ECO_TRIAL_DIR)/base.def
+	printf '\n[frozen]\nstart = "build/base.def"\nkeep = ["base_layers", "ports", "pins", "pin_order", "outline"]\n' \
+	  >> $(ECO_TRIAL_DIR)/scratch/signoff/$(TOP).toml
+	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP).toml --only frozen --out build/frozen -v \
+	  -D flow_dir=build/layout -D design_json=$(DESIGN_JSON)
+
 # clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
 CLOCK_INSERTION_LIMIT ?= 2.65
 clock-report: $(FLOW_DIR)/final.def

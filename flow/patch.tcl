@@ -1,0 +1,136 @@
+# Enid-CHE metal-only patch
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/clock_tree.tcl
+source flow/report.tcl
+set out $::env(FLOW_OUTPUT)
+set_propagated_clock [all_clocks]
+file delete -force $out.drc.rpt $out.antenna.rpt
+
+# cells of the base layers, which the patch must leave as they are
+proc base_layers {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set before [base_layers]
+
+# read the patch: net NAME makes a net, connect INSTANCE PIN NET moves a pin onto a net, disconnect INSTANCE PIN
+# leaves a pin open
+set patch_file $::env(PATCH_FILE)
+set stream [open $patch_file]
+set edits {}
+set number 0
+while {[gets $stream line] >= 0} {
+  incr number
+  set line [string trim [regsub {#.*$} $line {}]]
+  if {$line eq ""} continue
+  if {![regexp {^(net\s+\S+|connect\s+\S+\s+\S+\s+\S+|disconnect\s+\S+\s+\S+)$} $line]} {
+    error "patch: line $number of $patch_file is not an edit: $line"
+  }
+  lappend edits [regexp -all -inline {\S+} $line]
+}
+close $stream
+puts "patch: [llength $edits] edits in $patch_file"
+
+# make the edits in an incremental routing session
+global_route -start_incremental
+set touched {}
+proc pin_of {name pin} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "patch: no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "patch: $name has no pin $pin"
+  }
+  return $iterm
+}
+foreach edit $edits {
+  lassign $edit verb first second third
+  switch $verb {
+    net {
+      if {[$block findNet $first] ne "NULL"} {
+        error "patch: net $first is there already"
+      }
+      odb::dbNet_create $block $first
+      puts "patch: net $first made"
+    }
+    connect - disconnect {
+      set iterm [pin_of $first $second]
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set old [$iterm getNet]
+      if {$old ne "NULL"} {
+        lappend touched $old
+        $iterm disconnect
+      }
+      if {$verb eq "connect"} {
+        set net [$block findNet $third]
+        if {$net eq "NULL"} {
+          error "patch: no net $third"
+        }
+        $iterm connect $net
+        lappend touched $net
+      }
+      $inst setDoNotTouch $kept
+      puts "patch: $first/$second from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to\
+        [expr {$verb eq "connect" ? $third : "no net"}]"
+    }
+  }
+}
+
+# reroute only the nets that the patch touched
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "patch: [llength $touched] nets to route again: [lmap net $touched { $net getName }]"
+global_route -end_incremental
+
+# route in detail, with antennas cured by metal bridges alone, since a diode would change the base layers
+detailed_route -output_drc $out.drc.rpt -bridge_antennas
+set channel [open $out.drc.rpt]
+set violations [regexp -all -- {violation type} [read $channel]]
+close $channel
+set antenna_nets [check_antennas -report_file $out.antenna.rpt]
+puts "patch: routing leaves $violations violations and $antenna_nets antenna nets"
+
+# the base layers must stand as they were
+set after [base_layers]
+set changed 0
+dict for {name cell} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $cell} {
+    puts "patch: cell $name changed: $cell, now [expr {[dict exists $after $name] ? [dict get $after $name] : {gone}}]"
+    incr changed
+  }
+}
+dict for {name cell} $after {
+  if {![dict exists $before $name]} {
+    puts "patch: cell $name added"
+    incr changed
+  }
+}
+if {$changed} {
+  error "patch: $changed cells of the base layers changed"
+}
+puts "patch: every one of [dict size $before] cells stands as it was"
+if {$violations || $antenna_nets} {
+  error "patch: the routing leaves $violations violations and $antenna_nets antenna nets"
+}
+
+write_db $out.odb
+write_def $out.def
+write_verilog $out.v
+
+# extract parasitics for both corners and report
+read_routed_parasitics $out
+report_stage $out [list antenna_nets $antenna_nets rerouted_nets [llength $touched]]
