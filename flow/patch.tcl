@@ -40,6 +40,8 @@ puts "patch: [llength $edits] edits in $patch_file"
 # make the edits in an incremental routing session
 global_route -start_incremental
 set touched {}
+set kept {}
+set edited {}
 proc pin_of {name pin} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -64,8 +66,11 @@ foreach edit $edits {
     connect - disconnect {
       set iterm [pin_of $first $second]
       set inst [$iterm getInst]
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
+      if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+      }
+      lappend edited $inst
       set old [$iterm getNet]
       if {$old ne "NULL"} {
         lappend touched $old
@@ -79,15 +84,39 @@ foreach edit $edits {
         $iterm connect $net
         lappend touched $net
       }
-      $inst setDoNotTouch $kept
       puts "patch: $first/$second from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to\
         [expr {$verb eq "connect" ? $third : "no net"}]"
     }
   }
 }
 
-# reroute only the nets that the patch touched
+# every touched net must have one driver and a load, and every input of an edited cell a net
 set touched [lsort -unique $touched]
+set faults 0
+foreach net $touched {
+  set drivers [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? 1 : [continue]} }]]
+  set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+  }
+  if {$drivers != 1 || !$loads} {
+    puts "patch: net [$net getName] has $drivers drivers and $loads loads"
+    incr faults
+  }
+}
+foreach inst [lsort -unique $edited] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      puts "patch: input [$inst getName]/[[$iterm getMTerm] getName] is left open"
+      incr faults
+    }
+  }
+}
+if {$faults} {
+  error "patch: $faults connection faults"
+}
+
+# reroute only the nets that the patch touched
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -127,10 +156,21 @@ if {$violations || $antenna_nets} {
   error "patch: the routing leaves $violations violations and $antenna_nets antenna nets"
 }
 
+# keep the used spares from later steps again
+foreach inst [lsort -unique $kept] {
+  $inst setDoNotTouch 1
+}
+
 write_db $out.odb
 write_def $out.def
 write_verilog $out.v
 
-# extract parasitics for both corners and report
+# extract parasitics for both corners and report; a metal-only patch cannot repair timing, so a miss stops it
 read_routed_parasitics $out
 report_stage $out [list antenna_nets $antenna_nets rerouted_nets [llength $touched]]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "patch: setup %.3f ns, hold %.3f ns on the flow's parasitics" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  error "patch: the patched layout misses timing"
+}

@@ -97,6 +97,15 @@ foreach content $rows_content {
 }
 set cluster_height [expr {2 * $row_height}]
 
+# reach counts from the middle of the flip-flops, which lead the first row
+set flop_offset 0
+foreach item [lindex $rows_content 0] {
+  if {[string match flop* [lindex $item 0]]} {
+    incr flop_offset [[lindex $item 1] getWidth]
+  }
+}
+set flop_offset [expr {$flop_offset / 2}]
+
 # free sites: rows that reach across the cluster, clear of blockages, and wholly inside a region or outside all
 set rows [dict create]
 foreach row [$block getRows] {
@@ -183,15 +192,17 @@ for {set y [expr {$core_y1 + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     set region [free_site $site_x $site_y]
     if {$region eq ""} continue
     set reached {}
-    set bin_x [expr {$x / $reach}]
-    set bin_y [expr {$y / $reach}]
+    set flop_x [expr {$site_x + $flop_offset}]
+    set flop_y [expr {$site_y + $row_height / 2}]
+    set bin_x [expr {$flop_x / $reach}]
+    set bin_y [expr {$flop_y / $reach}]
     foreach dx {-1 0 1} {
       foreach dy {-1 0 1} {
         set bin [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
         if {![dict exists $bins $bin]} continue
         foreach member [dict get $bins $bin] {
           lassign [lindex $registers $member] rx ry
-          if {hypot($rx - $x, $ry - $y) <= $reach} {
+          if {hypot($rx - $flop_x, $ry - $flop_y) <= $reach} {
             lappend reached $member
           }
         }
@@ -199,7 +210,7 @@ for {set y [expr {$core_y1 + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     }
     if {![llength $reached]} continue
     set candidate [llength $candidates]
-    lappend candidates [list $site_x $site_y $x $y $region $reached]
+    lappend candidates [list $site_x $site_y $flop_x $flop_y $region $reached]
     foreach member $reached {
       dict lappend reached_by $member $candidate
     }

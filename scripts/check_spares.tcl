@@ -97,6 +97,32 @@ dict for {cluster items} $found {
   }
 }
 judge [expr {!$incomplete}] "every cluster holds its [dict size $mix] spare cells, $incomplete missing"
+
+# every spare input on a net, every combinational output open, and no tie over its fanout
+set loose 0
+dict for {cluster items} $found {
+  dict for {item inst} $items {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net eq "NULL"} {
+        puts "check_spares: [$inst getName]/[[$iterm getMTerm] getName] is open"
+        incr loose
+      }
+      if {[$iterm isOutputSignal] && [regexp {^(inv|nand|nor|aoi|mux|xor|buffer)\d+$} $item] && $net ne "NULL" &&
+          [llength [$net getITerms]] > 1} {
+        puts "check_spares: [$inst getName] drives [$net getName]"
+        incr loose
+      }
+      if {[$iterm isOutputSignal] && [string match tie_* $item] &&
+          ($net eq "NULL" || [llength [$net getITerms]] - 1 > $spare_tie_fanout)} {
+        puts "check_spares: [$inst getName] ties [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}] pins"
+        incr loose
+      }
+    }
+  }
+}
+judge [expr {!$loose}] "every spare input tied or wired, outputs open, ties within $spare_tie_fanout loads, $loose faults"
 judge [expr {!$moved}] "every spare is fixed and kept from repair, $moved free"
 set share [expr {100.0 * $spare_count / $logic}]
 judge [expr {$share >= $spare_share_min && $share <= $spare_share_max}] \
