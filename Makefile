@@ -212,6 +212,7 @@ eco-trial: $(FLOW_DIR)/final.gds
 	  >> $(ECO_TRIAL_DIR)/scratch/signoff/$(TOP).toml
 	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP).toml --only frozen --out build/frozen -v \
 	  -D flow_dir=build/layout -D design_json=$(DESIGN_JSON)
+	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base.def $(ECO_TRIAL_DIR)/layout/final.def
 
 # clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
 CLOCK_INSERTION_LIMIT ?= 2.65
