@@ -185,7 +185,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 ECO_BASE ?= $(FLOW_DIR)
 ECO_DIR ?= build/eco
 PATCH ?=
-.PHONY: eco-patch eco-trial
+.PHONY: eco-patch eco-trial eco-patch-selftest
 eco-patch: $(ECO_DIR)/final.gds
 $(ECO_DIR)/final.inputs: FORCE
 	@test -f "$(PATCH)" || { echo "eco-patch: no patch file '$(PATCH)'"; exit 1; }
@@ -210,9 +210,20 @@ eco-trial: $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.def $(ECO_TRIAL_DIR)/base.def
 	printf '\n[frozen]\nstart = "build/base.def"\nkeep = ["base_layers", "ports", "pins", "pin_order", "outline"]\n' \
 	  >> $(ECO_TRIAL_DIR)/scratch/signoff/$(TOP).toml
-	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP).toml --only frozen --out build/frozen -v \
+	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP).toml --only frozen,equiv,slack --out build/frozen -v \
 	  -D flow_dir=build/layout -D design_json=$(DESIGN_JSON)
 	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base.def $(ECO_TRIAL_DIR)/layout/final.def
+
+# the patch stage must refuse a patch that leaves a spare input open
+eco-patch-selftest: $(FLOW_DIR)/final.gds
+	@echo "eco-patch on tests/cases/eco_open_input.patch, expected to fail"
+	@if PATCH_FILE=tests/cases/eco_open_input.patch FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_OUTPUT=$(ECO_TRIAL_DIR)/open_case \
+	   SDC_FILE=$(FUNC_SDC) $(PNR_CHECK) flow/patch.tcl > $(ECO_TRIAL_DIR)/open_case.out 2>&1; then \
+	  echo "FAIL: the patch stage took the patch"; exit 1; \
+	fi
+	@grep -E '^patch: input .* is left open' $(ECO_TRIAL_DIR)/open_case.out || \
+	  { echo "FAIL: the patch stage stopped without naming the open input"; exit 1; }
+	@echo "ok: the patch stage refused the open input"
 
 # clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
 CLOCK_INSERTION_LIMIT ?= 2.65

@@ -28,8 +28,8 @@ if {![file readable $plan_file]} {
 set planned {}
 set stream [open $plan_file]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^cluster (\S+) clock (\S+) at ([-0-9.]+) ([-0-9.]+)$} $line -> name port x y]} {
-    dict set planned $name $port
+  if {[regexp {^cluster (\S+) clock (\S+) at ([-0-9.]+) ([-0-9.]+)$} $line -> name source x y]} {
+    dict set planned $name $source
   } elseif {[string trim $line] ne ""} {
     error "check_spares: unread line in $plan_file: $line"
   }
@@ -37,11 +37,24 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "check_spares: [dict size $planned] clusters in $plan_file"
 
-# cells of each kind that a cluster holds
+# cells of each kind that a cluster holds, with a tie cell for each eight inputs of each value
 set mix {}
-foreach {kind master count} $spare_cluster {
+set tied {low 0 high 0}
+foreach {kind master_name count} $spare_cluster {
+  set master [[ord::get_db] findMaster $master_name]
   for {set index 0} {$index < $count} {incr index} {
-    dict set mix $kind$index $master
+    dict set mix $kind$index $master_name
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+      if {$kind in {flop gate} && [$mterm getName] in {CLK SCE SCD}} continue
+      dict incr tied [expr {[$mterm getName] in $spare_high_pins ? "high" : "low"}]
+    }
+  }
+}
+foreach value {low high} {
+  set master_name [lindex [split [expr {$value eq "low" ? $spare_tie_low : $spare_tie_high}] /] 0]
+  for {set index 0} {$index < ([dict get $tied $value] + $spare_tie_fanout - 1) / $spare_tie_fanout} {incr index} {
+    dict set mix tie_$value$index $master_name
   }
 }
 
@@ -195,6 +208,7 @@ dict for {cluster items} $found {
   }
   set net [[$gate findITerm CLK] getNet]
   set port ""
+  set source ""
   for {set depth 0} {$depth < 40 && $net ne "NULL" && $port eq ""} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -204,9 +218,19 @@ dict for {cluster items} $found {
     set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     if {$port ne "" || $driver eq ""} break
     set inst [$driver getInst]
+    if {$source eq "" && [[$inst getMaster] getName] eq $clock_gate_cell} {
+      set source [$inst getName]
+    }
     set clock_input [expr {[[$inst getMaster] getName] eq $clock_gate_cell ? [$inst findITerm CLK] :
       [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]}]
     set net [$clock_input getNet]
+  }
+  if {$source eq ""} {
+    set source $port
+  }
+  if {[dict exists $planned $cluster] && [dict get $planned $cluster] ne $source} {
+    puts "check_spares: [$gate getName] hangs on $source, not on [dict get $planned $cluster] as placed"
+    incr unclocked
   }
   dict for {item inst} $items {
     if {![string match flop* $item]} continue
@@ -223,7 +247,7 @@ dict for {cluster items} $found {
   }
 }
 judge [expr {!$open_gates}] "cluster gates shut by a tie cell and opened by $scan_enable_port, $open_gates not"
-judge [expr {!$unclocked}] "spare flip-flops clocked through their gates from a clock port, $unclocked not"
+judge [expr {!$unclocked}] "spare flip-flops clocked through their gates from the clock placement chose, $unclocked not"
 judge [expr {!$off_chain}] "spare flip-flops on the scan chains, $off_chain off them"
 
 # reach: every register within the limit of a spare flip-flop
