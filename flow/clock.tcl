@@ -84,10 +84,22 @@ foreach port $scan_clocks {
 }
 detailed_placement
 
+# take the spare gates off their clocks while the trees are built
+# The tree builder gathers them into leaves of their own, whose wires cost a quarter of a milliwatt at full
+# load, so each joins an existing leaf afterwards.
+set spare_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] ne $clock_gate_cell} continue
+  set clock_pin [$inst findITerm CLK]
+  dict set spare_gates $inst [$clock_pin getNet]
+  $clock_pin disconnect
+}
+
 # build both trees from the north gap
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_buffer \
   -max_slew $clock_max_slew
+hang_spare_gates $spare_gates
 set_propagated_clock [all_clocks]
 
 # move the root buffers of both trees to the mouth of the north gap, at the head of the trunk

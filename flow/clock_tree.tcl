@@ -261,3 +261,82 @@ proc cap_clock_insertion {sinks aim update} {
   }
   error "clock: insertion still over the aim after 40 steps"
 }
+
+# clock port above a net, through buffers and at most one gate, with the gates passed
+proc clock_source {net} {
+  global clock_gate_cell
+  set gates {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gates]
+      }
+    }
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+      lappend gates $inst
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    }
+    if {$net eq "NULL"} break
+  }
+  return [list "" $gates]
+}
+
+# hang each spare gate on a leaf that drives registers with one gate or none between them and the clock port,
+# of the port that it was placed on, and has room below the fanout limit: the leaf of the clock it was placed on
+# where one lies within 30 um of the nearest such leaf, else the nearest
+proc hang_spare_gates {gates} {
+  global clock_gate_cell clock_cluster_size
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$master getName] eq $clock_gate_cell} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || [dict exists $leaves $leaf]} continue
+    lassign [clock_source $leaf] port passed
+    if {$port eq "" || [llength $passed] > 2} {
+      dict set leaves $leaf {}
+      continue
+    }
+    set root [expr {[llength $passed] ? [[[lindex $passed end] findITerm GCLK] getNet] : [[$block findBTerm $port] getNet]}]
+    dict set leaves $leaf [list $port $root]
+  }
+  dict for {gate placed} $gates {
+    set port [lindex [clock_source $placed] 0]
+    set box [$gate getBBox]
+    set nearest [dict create any inf own inf]
+    set best [dict create any "" own ""]
+    dict for {leaf source} $leaves {
+      if {![llength $source] || [lindex $source 0] ne $port} continue
+      set sinks [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+      if {[llength $sinks] >= $clock_cluster_size} continue
+      set kinds [expr {[lindex $source 1] eq $placed ? {any own} : {any}}]
+      foreach sink $sinks {
+        set sink_box [$sink getBBox]
+        set distance [expr {hypot([$sink_box xCenter] - [$box xCenter], [$sink_box yCenter] - [$box yCenter])}]
+        foreach kind $kinds {
+          if {$distance < [dict get $nearest $kind]} {
+            dict set nearest $kind $distance
+            dict set best $kind $leaf
+          }
+        }
+      }
+    }
+    set kind [expr {[dict get $nearest own] <= [dict get $nearest any] + 30 * $dbu ? "own" : "any"}]
+    set leaf [dict get $best $kind]
+    if {$leaf eq ""} {
+      error "clock: no leaf of $port has room for [$gate getName]"
+    }
+    [$gate findITerm CLK] connect $leaf
+    set root [lindex [dict get $leaves $leaf] 1]
+    set above [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }] 0]
+    puts [format "clock: %s hangs on %s below %s, %.0f um from its nearest sink" [$gate getName] [$leaf getName] \
+      [expr {$above eq "" ? $port : $above}] [expr {[dict get $nearest $kind] / double($dbu)}]]
+  }
+}

@@ -297,7 +297,7 @@ foreach candidate $chosen {
     set source [[lindex [$spare_clock getBTerms] 0] getName]
   }
   dict incr hung $source
-  puts $listing [format "cluster %s clock %s at %.2f %.2f" [string trimright $prefix _] $source \
+  puts $listing [format "cluster %s clock %s port %s at %.2f %.2f" [string trimright $prefix _] $source $clock_port \
     [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}]]
 
   # place the cells in their two rows

@@ -28,8 +28,8 @@ if {![file readable $plan_file]} {
 set planned {}
 set stream [open $plan_file]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^cluster (\S+) clock (\S+) at ([-0-9.]+) ([-0-9.]+)$} $line -> name source x y]} {
-    dict set planned $name $source
+  if {[regexp {^cluster (\S+) clock (\S+) port (\S+) at ([-0-9.]+) ([-0-9.]+)$} $line -> name source port x y]} {
+    dict set planned $name $port
   } elseif {[string trim $line] ne ""} {
     error "check_spares: unread line in $plan_file: $line"
   }
@@ -208,7 +208,6 @@ dict for {cluster items} $found {
   }
   set net [[$gate findITerm CLK] getNet]
   set port ""
-  set source ""
   for {set depth 0} {$depth < 40 && $net ne "NULL" && $port eq ""} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -218,18 +217,12 @@ dict for {cluster items} $found {
     set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
     if {$port ne "" || $driver eq ""} break
     set inst [$driver getInst]
-    if {$source eq "" && [[$inst getMaster] getName] eq $clock_gate_cell} {
-      set source [$inst getName]
-    }
     set clock_input [expr {[[$inst getMaster] getName] eq $clock_gate_cell ? [$inst findITerm CLK] :
       [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]}]
     set net [$clock_input getNet]
   }
-  if {$source eq ""} {
-    set source $port
-  }
-  if {[dict exists $planned $cluster] && [dict get $planned $cluster] ne $source} {
-    puts "check_spares: [$gate getName] hangs on $source, not on [dict get $planned $cluster] as placed"
+  if {[dict exists $planned $cluster] && [dict get $planned $cluster] ne $port} {
+    puts "check_spares: [$gate getName] is clocked from $port, not from [dict get $planned $cluster] as placed"
     incr unclocked
   }
   dict for {item inst} $items {
@@ -247,7 +240,7 @@ dict for {cluster items} $found {
   }
 }
 judge [expr {!$open_gates}] "cluster gates shut by a tie cell and opened by $scan_enable_port, $open_gates not"
-judge [expr {!$unclocked}] "spare flip-flops clocked through their gates from the clock placement chose, $unclocked not"
+judge [expr {!$unclocked}] "spare flip-flops clocked through their gates from the clock port placement chose, $unclocked not"
 judge [expr {!$off_chain}] "spare flip-flops on the scan chains, $off_chain off them"
 
 # reach: every register within the limit of a spare flip-flop

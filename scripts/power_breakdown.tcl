@@ -26,6 +26,15 @@ if {$::env(POWER_SPEF) ne ""} {
   puts "power: no parasitics, wire loads estimated"
 }
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+
+# give outputs without a net, such as the spare cells', no activity, since they drive nothing
+foreach inst [sta::network_leaf_instances] {
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {![$pin is_pwr_gnd] && [$pin net] eq "NULL" && [get_property $pin direction] eq "output"} {
+      set_power_activity -pins $pin -activity 0 -duty 0
+    }
+  }
+}
 report_activity_annotation
 report_power -digits 6
 report_power -format json -digits 9 > $::env(POWER_DUMP).json
