@@ -252,8 +252,7 @@ module coef_waiting_proof (
   end
 
 `ifndef FREE_READS
-  // The scheduler reads a filter's W words in a row from a multiple of W, and W is even, so two reads in a row
-  // never use one bank.
+  // Two reads in a row never use one bank, as the scheduler proof shows.
   always_comb begin
     assume (!(rd_valid && read_before && rd_addr[0] == bank_before));
   end
