@@ -149,8 +149,155 @@ The general survivors are the two listed above, at their new line numbers (survi
 control survivor is new to the sample:
 
 - The coefficient store's waiting flag held at 0 (survivor 111, ``rtl/enid_coef_store.sv`` line 44).
-  The clock bridge holds ``acc_req`` high from the request until ``acc_done``, so a request that an
-  estimate read blocks is issued again in the next cycle without the flag. The flag only adds one
-  more access after ``acc_req`` falls, to the same address with the same data, and its ``acc_done``
-  pulse comes before a new AXI request can cross to the core. By this reasoning, which no proof has
-  checked, it changes no output, so no test can catch it.
+  The proof below shows that it changes nothing that the clock bridge reads, so the testbench at
+  the block's ports cannot catch it.
+
+Survivor 111
+~~~~~~~~~~~~
+
+The waiting flag lets an AXI coefficient access that an estimate read blocks go ahead in the next
+cycle. The bridge holds ``acc_req`` high until ``acc_done``, and the store issues the access again
+in every cycle in which ``acc_req`` is high and the bank is free, so the flag acts only when the
+last cycle of ``acc_req`` is blocked. The RTL then issues the access once more, in the first cycle
+with ``acc_req`` low, and the mutant does not.
+
+``make prove-coef-waiting`` (``mk/formal.mk``) settles it with two unbounded proofs. The store proof
+(``formal/coef_waiting.sv``) sets the store beside a copy of ``rtl/enid_coef_store.sv`` in which
+``formal/mutate_waiting.py`` replaces the flag's assignment by ``1'b0`` at every run. Both are
+driven by the real ``enid_axi_slave`` and ``enid_clock_bridge`` and by the coefficient clock gate,
+with every AXI, register file, status and estimate read input free and both resets free to assert
+at any edge. The bridge's request rule therefore needs no assumption, since the proof runs on the
+bridge's and the slave's own RTL: ``acc_req`` rises only for a request that has crossed from the
+AXI side, stays high until ``acc_done`` with ``acc_addr``, ``acc_write`` and ``acc_wdata`` held,
+and cannot rise again before the slave has answered and taken a new access. The scheduler proof
+(``formal/scheduler_reads.sv``) gives the read order that the store proof assumes.
+
+The SRAM macro is replaced by a model that keeps the word at one free address in each bank and
+returns a free word, shared by both stores, for any other address. The proof also shows that the
+two stores read one address whenever both read a bank, which keeps the shared word sound, and since
+the watched address is free the memory words are equal at every address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 24 16
+
+   * - property
+     - proof
+     - result
+   * - Two coefficient reads in a row never use one bank.
+     - scheduler, PDR
+     - proved
+   * - ``coef_word`` of the store and the mutant is equal in every cycle.
+     - store, k-induction, depth 12
+     - proved
+   * - ``acc_rdata`` is equal in every cycle.
+     - store
+     - proved
+   * - ``acc_done`` is equal in every cycle in which ``acc_req`` is high, and every ``acc_done``
+       of the mutant is also one of the store's.
+     - store
+     - proved
+   * - The memory words are equal, and every access at the mutant's SRAM pins is one of the
+       store's, with the same address, write enable and data.
+     - store
+     - proved
+   * - ``acc_req`` is high exactly in the bridge's ``CORE_COEF`` state.
+     - store
+     - proved
+
+``acc_rdata`` is compared wherever both stores last read the watched address, and the proof shows
+that both always last read the same address. Three groups of helper properties make the induction
+close, and they are proved with the rest: the request handshake between the clocks, quiet stores
+whenever their clock may stop, and the mutant's flag at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - assumption
+     - where it comes from
+   * - ``axi_clk`` rises at every other rising edge of ``clk``, in either phase.
+     - Enid-CHE specification, Clocks, resets and modes
+   * - A core reset lasts two ``clk`` cycles or more, the AXI reset changes only at ``axi_clk``
+       edges, and both start asserted.
+     - Enid-CHE interface, Resets (``rst_n`` at least 4 ``clk`` cycles)
+   * - The coefficient clock gate is open at least in a reset, in a cycle with an estimate read or
+       ``acc_req``, and for the 5 cycles after one (``HISTORY_LATENCY`` + 1). It may open at any
+       other time.
+     - ``rtl/enid_che.sv``, ``coef_linger``, and Enid-CHE specification, Clock gating
+   * - The scheduler's clock gate is open at least in a reset and while its ``active`` flag is set
+       (scheduler proof only).
+     - ``rtl/enid_che.sv``, ``scheduler_enable``
+   * - ``scan_en`` is 0, and both stores power up in the same state with the mutant's flag at 0.
+     -
+
+The run, from the commit that adds the scheduler proof (519e781), took 13 s from 09:22:26 to
+09:22:39 UTC on 2026-12-26::
+
+    formal: prove PASS, proved by PDR
+    prove-coef-waiting: proved: two coefficient reads in a row never use one bank
+    [build/formal/coef_waiting_prove] summary: engine_0 (smtbmc z3) returned pass for basecase
+    [build/formal/coef_waiting_prove] summary: engine_0 (smtbmc z3) returned pass for induction
+    [build/formal/coef_waiting_prove] summary: successful proof by k-induction.
+    formal: prove PASS, proved by k-induction
+
+The check fails on a counterexample, an unknown end, a bounded result, a time-out, a missing file or
+a tool that does not run. ``make prove-coef-waiting-selftest`` runs the same models with one
+assumption weakened, or with the strict ``acc_done`` check, and requires a counterexample from each.
+It took 68 s from 09:22:40 to 09:23:48 UTC, with the six cases side by side. Cycles count from
+power-up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 40
+
+   * - case
+     - change
+     - cycle
+     - counterexample
+   * - ``free_request``
+     - ``acc_req`` free instead of the bridge's
+     - 4
+     - A write that an estimate read blocks in its only ``acc_req`` cycle lands one cycle later in
+       the RTL and never in the mutant, so the memory words differ.
+   * - ``strict_done``
+     - ``acc_done`` compared in every cycle
+     - 17
+     - A read of word 16 has ``acc_req`` high in cycles 8 to 12 and is blocked in cycles 10 and 12.
+       The RTL issues it again in cycle 13 and raises ``acc_done`` in cycle 17, with ``acc_req``
+       low. This pulse is the mutant's only difference at the store's ports.
+   * - ``free_reads``
+     - estimate reads in any order
+     - 24
+     - Estimate reads of bank 1 in 11 cycles in a row hold the flag from cycle 10 to 20, past the
+       next request's crossing. The RTL's late ``acc_done`` in cycle 24 ends the next request in
+       its first cycle.
+   * - ``short_linger``
+     - gate open for 4 cycles after its last input
+     - 24
+     - The gate closes with the RTL's late ``acc_done`` high. It stays high until the next request,
+       which it ends in its first cycle.
+   * - ``short_reset``
+     - one-cycle core resets
+     - 25
+     - A core reset between ``axi_clk`` edges makes the bridge send a finished write again. The
+       flag then writes the next request's word, which a second such reset cancels, so the memory
+       words differ.
+   * - ``free_gate``
+     - scheduler gate free to close while ``active``
+     - 15
+     - The scheduler's clock stops with ``coef_rd_valid`` high, so one read is seen in two cycles.
+
+In ``free_reads`` and ``short_linger`` it is the RTL, not the mutant, that ends a request with
+another's ``acc_done``: the flag is safe only because the scheduler never reads one bank twice in a
+row, the coefficient gate lingers for 5 cycles and a core reset lasts at least two cycles. Each of
+these holds today (the first proved, the others taken from the RTL and the interface), and a change
+to any of them must rerun this proof.
+
+Left unchecked: that the bridge reads ``acc_done`` and ``acc_rdata`` only in ``CORE_COEF`` is read
+from ``rtl/enid_clock_bridge.sv``, not proved. The gate rules are taken from ``rtl/enid_che.sv``. The
+scheduler and tracker's own immediate assertions fire on gated clocks and are dropped from the
+scheduler proof. The equivalence checker holds inputs constant but takes no assumption on input
+sequences, so it could not state this proof. A first try with ``abc pdr`` on a two-clock model of
+the store proof ran 35 minutes without an answer and was stopped. The store proof now runs on a
+single clock with the gates turned into enables. No RTL or testbench changed.
