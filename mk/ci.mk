@@ -14,11 +14,11 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 6
 
-# four-state simulation and scan shift of the placed design
-ci-checks: xcheck scan-shift
+# four-state simulation and scan shift of the placed design, and the coefficient store proof
+ci-checks: xcheck scan-shift prove-coef-waiting
 
 # the own checks on their bad inputs
-ci-selftests: check-tm2-selftest scan-shift-selftest xcheck-selftest
+ci-selftests: check-tm2-selftest scan-shift-selftest xcheck-selftest prove-coef-waiting-selftest
 
 # Each part runs to its end, the function checks beside the flow, and the last line counts them.
 ci:
