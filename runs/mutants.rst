@@ -231,7 +231,7 @@ whenever their clock may stop, and the mutant's flag at 0.
    * - ``scan_en`` is 0, and both stores power up in the same state with the mutant's flag at 0.
      -
 
-The run, from the commit that adds the scheduler proof (519e781), took 13 s from 09:22:26 to
+The run, from the commit that adds the scheduler proof (6522e9a), took 13 s from 09:22:26 to
 09:22:39 UTC on 2026-12-26::
 
     formal: prove PASS, proved by PDR
