@@ -2,8 +2,9 @@ Enid-CHE design review
 ======================
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked
-concrete cases through it. A second review of the plan added the cases S1 to S4, and the review of
-release 1.2's clock gates by load enable added G1 to G3. Each row gives the
+concrete cases through it. A second review of the plan added the cases S1 to S4, the review of
+release 1.2's clock gates by load enable added G1 to G3, and the review of release 1.3's spare cells
+and patch stage added P1 to P14. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 Test names are testbench runs (``+test=NAME``), and run names are records in runs/.
 
@@ -157,9 +158,111 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
        and workload activity, before and after the gates.
      - Run record "Clock gating by load enable".
 
+   * - P1
+     - The patch stage had no run behind it: the trial's patch file was missing, and the trial would
+       run the frozen check alone.
+     - serious
+     - The trial patch puts a spare buffer into one net of the release layout, and the trial runs the
+       frozen, equivalence and slack checks on the result. It stays out of ``make signoff``, since its
+       patch names cells of one layout and is not released.
+     - ``make eco-trial`` (run record "Spare cells"): frozen, equivalence and slack passed.
+   * - P2
+     - The router may move nets that the patch did not touch, clock nets among them, and a metal-only
+       patch cannot repair timing afterwards.
+     - serious
+     - The stage stops on a setup or hold miss. The frozen check counts every rerouted net, and
+       ``scripts/mask_diff.py`` lists the nets and layers that changed.
+     - ``make eco-trial``: six nets rerouted, three of them neighbours, no clock net, slack passed.
+   * - P3
+     - Moving a cluster gate's clock input onto the other clock port would mix the two clocks on one
+       chain, and a leaf of the right port is not always the right gated clock. Twelve gates hang on
+       gates that open only on AXI or cell traffic.
+     - serious
+     - A register of a fix must come from a cluster of its own clock port, and the gate's clock input
+       moves only onto a leaf of the wanted gated clock with fewer than eight sinks. The integration
+       notes give the rule. Where the gates hang is the clock most registers around them share, which
+       is what a fix there most often needs.
+     - ``make check-spares`` (each gate on the clock placement chose); the floorplan check's chain
+       clocks on a patched layout.
+   * - P4
+     - The patch stage put ``dont_touch`` back on a used spare before routing, and the router cures no
+       antenna on such a cell's nets, while diodes are barred.
+     - minor
+     - ``dont_touch`` stays off the used spares until routing is done.
+     - ``make eco-trial``: no antenna net.
+   * - P5
+     - The cover measured reach from the grid point while the flip-flops stand at one end of the
+       cluster, so the margin to 150 um was about 4 um.
+     - minor
+     - Reach is measured from the middle of the cluster's flip-flops.
+     - ``make check-spares``: farthest register 140.1 um.
+   * - P6
+     - The hard bands cut the strips of history banks 1 and 4 off from the spine, so their clusters
+       stand inside the strips, which may fill to 90%.
+     - minor
+     - Kept. Placement stops if a strip lacks room, and the capture registers stay within the limit.
+     - ``make check-floorplan``: longest capture distance 118.3 um (117.8 um at release 1.2), limit
+       150 um.
+   * - P7
+     - The patch stage did not check connections, so an open input, a second driver or a net without
+       a load could pass.
+     - minor
+     - Every touched net must have exactly one driver and a load, and every input of an edited cell
+       a net.
+     - ``make eco-patch-selftest``: a patch that leaves a spare input open is refused.
+   * - P8
+     - A patched layout gets no views and no run of the project's own checks.
+     - minor
+     - The patch stage writes the database, DEF, netlist, parasitics and GDS in the same form as the
+       flow's final stage, so the view and check targets take its folder as ``FLOW_DIR``. The first
+       metal-only release runs them.
+     - Open for the first metal-only release.
+   * - P9
+     - Equivalence had not been proved with the spares in place.
+     - minor
+     - None needed.
+     - ``make equivalence`` on the release layout's placed netlist, and the sign-off equivalence and
+       RTL checks of the release run.
+   * - P10
+     - The spare gates add clock pins to the running unit trees at full load, and a gate hung on a
+       clock port would toggle in idle.
+     - minor
+     - No gate hangs on a clock port in the release layout. Power is measured against the targets.
+     - ``make power-breakdown`` and ``make power-ratio`` of the release run.
+   * - P11
+     - The spare check left out the ties, their fanout, the tied inputs, the open outputs and the
+       clock that placement chose.
+     - minor
+     - The check covers all of them.
+     - ``make check-spares`` and its self-test.
+   * - P12
+     - Spare flip-flops count among the registers whose mean and latest clock arrival steer the tree
+       adjustments, though they take no functional edge.
+     - minor
+     - Kept: they are clocked sinks in every timing view, and the clock report judges them as such.
+     - ``make clock-report``: insertion 2.340 ns on ``clk``, 2.188 ns on ``axi_clk``.
+   * - P13
+     - The spares join the chains nearest them, so the chains of ``clk`` differ by up to 27
+       flip-flops.
+     - minor
+     - Kept. The stitching still balances the design's flip-flops within one, and the longest chain
+       grows from 1,066 to 1,107 flip-flops, 3.8% more shift cycles. The specification gives the
+       chain lengths.
+     - The floorplan check and ``make scan-shift``.
+   * - P14
+     - The specification did not describe the spares, and its gate count was out of date.
+     - minor
+     - The specification's floorplan, clock tree and scan sections describe them.
+     - This review's reading of the specification.
+
 The same review worked through idle and mode changes, enable timing at the slow corner, scan shift,
 resets in mid-traffic and the insertion delay, and found no other fault. Every new enable is the old
 load condition in the same cycle under the same parent clock, no enable depends on the registers
 that its gate clocks, and only the two counters that take a reset have gates that a reset opens.
 These are covered by the clock-gate bench, sign-off's setup, hold and gating checks at both corners,
 the four-state and scan shift simulations of the final netlist, and the equivalence proof.
+
+The review of the spare cells read the placement, clock, ECO and patch scripts and the spare check
+against a built layout, and worked through the spares' reach against the regions, strips, channel
+and bands, their clock and scan, idle and full-load power, what repair and the sweeps do to them, and
+the patch stage on a full layout. It ran no tool.

@@ -194,6 +194,42 @@ on ``axi_clk``, with 877 each. No chain mixes the two clocks. In functional use 
 ``scan_mode`` to 0. ``scan_in[7:0]`` may then toggle, since the scan multiplexers ignore them,
 and ``scan_out[7:0]`` stay at 0. Every clock gate opens while ``scan_en`` is 1.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold 81 clusters of spare cells, spread so that every register stands within
+150 um of a spare flip-flop. Each cluster holds two scan flip-flops behind a clock gate, two
+inverters, a NAND2, a NOR2, an AND-OR-invert, a 2:1 multiplexer, an XOR2, a ``sg13g2_buf_4`` and
+its tie cells, all named ``spare_NN_KIND`` (for example ``spare_47_flop0``, ``spare_47_gate0``,
+``spare_47_nand0``), fixed and ``dont_touch``. The specification gives the mix and how the clusters
+were placed (Floorplan, Spare cells). ``make finish`` lists every cluster with its site and clock in
+``build/flow/place.spares``, and the final DEF holds their places.
+
+Every spare input is tied (tie nets ``spare_NN_low0`` to ``low2`` and ``spare_NN_high0``) and every
+combinational output is open. A cluster's gate hangs on the gated clock that most registers around
+it share, its enable is tied low and ``scan_en`` opens it, so the spare flip-flops shift on the chain
+of their clock and take no functional edge. A fix uses them as follows:
+
+* A gate: move its inputs from the tie nets onto the nets of the fix and its output onto the load.
+* A register of the gated clock that the cluster's gate hangs on: move the gate's enable onto the
+  cluster's tie-high net, or onto a load enable, and the flip-flop's data input onto the new logic.
+  The flip-flop stays on its scan chain.
+* A register of another gated clock of the same clock port: also move the gate's clock input onto a
+  leaf net of that clock near the cluster that drives fewer than eight sinks, so that no driver goes
+  over the library's fanout limit. A register of the other clock port must come from a cluster of
+  that port, since no chain mixes the two clocks.
+
+Write the edits as a patch file of ``net NAME``, ``connect INSTANCE PIN NET`` and ``disconnect
+INSTANCE PIN`` lines, with instance and net names as the final database gives them, and run ``make
+eco-patch ECO_BASE=FOLDER PATCH=FILE ECO_DIR=FOLDER``. The stage routes again only the nets that
+gained or lost a pin, cures antennas by metal bridges alone, and stops if a cell of the base moved or
+changed, a touched net lacks its one driver or its load, an edited cell has an open input, the router
+leaves a violation or the result misses setup or hold. Sign the result off with a ``[frozen]`` table
+that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` and names the metal
+and via layers that the patch may change, and with ``files.synth`` the synthesized new RTL, so that
+the equivalence checks prove the patched netlist against it. ``make eco-trial`` runs the stage on a
+patch that changes no function and the frozen check on its result (record "Spare cells").
+
 Low power use
 -------------
 

@@ -624,6 +624,78 @@ edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the 
      - 53.0% at the floorplan, 56.3% routed (release 1.2)
      - sizing record, and the final layout of the whole sign-off run
 
+Spare cells
+~~~~~~~~~~~
+
+Since release 1.3 the base layers carry spare cells, so that a logic fix found after the base masks
+are committed can be made in the metal layers alone. They stand in clusters of 15 cells, each in
+two rows about 42 um wide (268 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - cell
+     - use in a fix
+   * - 2 flip-flops
+     - ``sg13g2_sdfrbpq_1``
+     - a state bit; the design's only register type, with scan and reset, the reset pin tied
+       inactive as on every register of the design, which resets through its data input
+   * - 1 clock gate
+     - ``sg13g2_slgcp_1``
+     - clocks the cluster's flip-flops; enable tied low, test enable on ``scan_en``
+   * - 2 inverters, 1 NAND2, 1 NOR2
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - set and clear terms
+   * - 1 AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - a hold-or-load term
+   * - 1 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - a select
+   * - 1 XOR2
+     - ``sg13g2_xor2_1``
+     - a compare or toggle bit
+   * - 1 buffer
+     - ``sg13g2_buf_4``
+     - a net of up to about 1 mm, or a delay
+   * - 3 tie-low, 1 tie-high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - tie every spare input, at most eight a tie cell (the library's fanout limit); a fix takes a
+       constant from them
+
+The mix follows the design's own logic and what a control fix needs: a state bit with its set and
+clear terms, a select, a compare and a long wire. In the release 1.2 netlist, NAND, NOR and
+AND-OR-invert gates with inverters make up over 60% of the logic cells, synthesis builds every
+multiplexer from ``sg13g2_a22oi_1``, and XOR and XNOR gates number 2,943. A fix of the size of the
+coefficient store's access flag (one register, four or five gates) fits one cluster, and larger
+ones take neighbouring clusters.
+
+Placement puts the clusters after its second global placement, when the registers stand within a
+few micrometres of their final places: a greedy cover of all registers, on a 20 um grid of sites,
+picks the site that reaches the most registers not yet within 140 um of a cluster's flip-flops, until
+none is left, with clusters at least 60 um apart. A site must have rows for both of the cluster's
+rows and overlap no placement blockage, so clusters stay out of the macro halos, the bands between
+the coefficient stack and the history rows and the channel mouths. A cluster may stand wholly inside
+a placement region (the channel or a strip) while the region's rows stay at most 90% full with the
+placement's padding, and then joins the region, so that the legalizer keeps it. Clusters are fixed
+in place and kept from every repair, buffer removal and dead-logic sweep (``dont_touch``). As built
+(release 1.3), 81 clusters of 1,215 cells are 2.75% of the 44,180 logic cells of synthesis (buffers
+and ties aside; the plan is 1.5 to 3%), and every register stands within 140.1 um of a spare
+flip-flop (``make check-spares``, limit 150 um). Ten clusters stand in the channel and eight in
+strips along the SRAM pin edges, six of them at the history banks, where the hard bands leave no
+other site within reach of the capture registers. The cells add 0.4 points of utilization, and the
+outline is that of release 1.2.
+
+Placement hangs each cluster's clock gate on the clock that most registers within its reach share:
+the output of the unit gate (for example ``u_gate_scheduler``), of a register-file stream gate or the
+AXI slave's data gate, or the port's own net where no gate stands. The clock tree stage then takes the
+spare gates off while it builds the trees and hangs each on an existing leaf near it (see Power grid
+and clock tree). The gate's enable is tied low, so the spare flip-flops take no functional edge, and
+``scan_en`` opens it, so they shift with their neighbours. Each spare flip-flop is spliced into the scan chain of its clock behind the nearest
+register whose output feeds a scan data pin, so chains never mix clocks and synchronizer stages are
+passed over. Section "Using the spares" in the integration notes tells how a fix wires them.
+
 Power grid and clock tree
 -------------------------
 
@@ -663,6 +735,13 @@ from 11.4 to 11.75 cells, the deepest from 12 to 14. The one new gate whose cloc
 moved to the trunk with the unit gates, so that only its gated clock runs to the west pins and no
 branch of ``clk`` toggles there in idle.
 
+The 81 spare gates of release 1.3 stay out of the tree builder, which would give them leaves of their
+own between the clusters: built that way, the clock network drew 0.31 mW more at full load. Once the
+trees stand, each spare gate joins the nearest leaf with room below the fanout limit that stems from
+its clock port through one or two gates, the leaf below the unit gate that placement chose where one
+lies within 30 um of the nearest. Half of them stand within 24 um of a sink of their leaf. Since
+their enables are tied low, only their clock pins load the trees.
+
 As built (release 1.2), the insertion delay to every sink at the slow corner is 2.540 ns on ``clk``
 and 2.460 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.055 ns apart, and the
 SRAM clock pins lead the mean by 0.548 to 0.638 ns (``make clock-report``). Between the clock ports
@@ -677,8 +756,10 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) and every clock gate 
 driven by ``scan_en`` (``sg13g2_slgcp_1``). There are eight chains, balanced within each clock, none
 mixing the two clocks and none ending on a synchronizer's first stage. The scan ports stand in the
 RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.
-Chains 0 to 4 hold 1,065 or 1,066 flip-flops of ``clk`` each, and chains 5 to 7 hold 877 flip-flops
-of ``axi_clk`` each. While ``scan_en`` is 0, the scan inputs are ignored and may toggle, and functional mode
+The stitching balances the design's flip-flops: 1,065 or 1,066 of ``clk`` on each of chains 0 to 4,
+and 877 of ``axi_clk`` on each of chains 5 to 7. The 162 spare flip-flops then join the chain of
+their clock nearest them, so the chains hold 1,080 to 1,107 flip-flops on ``clk`` and 880 to 892 on
+``axi_clk`` (release 1.3). While ``scan_en`` is 0, the scan inputs are ignored and may toggle, and functional mode
 times them with a 3.9 ns budget against both clocks.
 
 RTL freeze
@@ -689,6 +770,8 @@ RTL change: every later fix was in the testbench, the constraints or the layout 
 after the freeze timed the scan inputs in functional mode, repaired hold to 0.08 ns in the ECO and
 wrote the GDS without dates. A later RTL change must cite the report, review finding or failing
 test that calls for it.
+
+Release 1.3 changed no RTL: the spare cells enter the netlist in placement.
 
 Release 1.2 changed the RTL once, to add the gates by load enable. The power breakdown of release
 1.1 called for it: at full load the registers drew 9.07 of the 16.38 mW of standard-cell power, and
@@ -761,7 +844,7 @@ Sign-off
 ``make signoff`` rebuilds the layout from a clean checkout and runs ``signoff run
 signoff/enid_che.toml`` and the project's own scripts: four-state simulation of the RTL and final
 netlist, scan shift through every chain, the clock report (insertion delay to every sink, the two
-trees' offset and the SRAM clock leads), the floorplan check, the TopMetal2 check, the idle power
+trees' offset and the SRAM clock leads), the floorplan check, the spare check, the TopMetal2 check, the idle power
 ratio, the power breakdown, the supply current density, and the views with their check. ``make
 release`` adds the sign-off command's release bars.
 
