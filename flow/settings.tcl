@@ -110,6 +110,9 @@ set spare_cluster {
   buffer sg13g2_buf_4 1
 }
 set spare_high_pins {RESET_B}
+# The cluster gates open while their clock's reset holds, which clears the spare flip-flops. A gate enable tied
+# low would leave them unclocked in timing, and the scan chain inputs behind them unconstrained.
+set spare_gate_enables {clk u_core_reset_sync.u_bypass axi_clk u_axi_reset_sync.u_bypass}
 set spare_tie_low sg13g2_tielo/L_LO
 set spare_tie_high sg13g2_tiehi/L_HI
 set spare_tie_fanout 8

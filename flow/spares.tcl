@@ -73,7 +73,7 @@ foreach {kind master_name count} $spare_cluster {
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
       set pin [$mterm getName]
-      if {$kind in {flop gate} && $pin in {CLK SCE SCD}} continue
+      if {$kind in {flop gate} && $pin in {CLK SCE SCD GATE}} continue
       dict incr tie_count [expr {$pin in $spare_high_pins ? "high" : "low"}]
     }
   }
@@ -292,6 +292,7 @@ foreach candidate $chosen {
   }
   set spare_clock [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
   set clock_port [lindex [shared_clock $spare_clock] 0]
+  set spare_enable [[[$block findInst [dict get $spare_gate_enables $clock_port]] findITerm X] getNet]
   set source [lindex [lmap iterm [$spare_clock getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }] 0]
   if {$source eq ""} {
     set source [[lindex [$spare_clock getBTerms] 0] getName]
@@ -354,6 +355,8 @@ foreach candidate $chosen {
         $iterm connect $gclk
       } elseif {$kind eq "gate" && $pin eq "CLK"} {
         $iterm connect $spare_clock
+      } elseif {$kind eq "gate" && $pin eq "GATE"} {
+        $iterm connect $spare_enable
       } elseif {$pin eq "SCE"} {
         $iterm connect $scan_enable_net
       } elseif {$pin eq "SCD"} {

@@ -46,7 +46,7 @@ foreach {kind master_name count} $spare_cluster {
     dict set mix $kind$index $master_name
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-      if {$kind in {flop gate} && [$mterm getName] in {CLK SCE SCD}} continue
+      if {$kind in {flop gate} && [$mterm getName] in {CLK SCE SCD GATE}} continue
       dict incr tied [expr {[$mterm getName] in $spare_high_pins ? "high" : "low"}]
     }
   }
@@ -183,8 +183,8 @@ proc feeds_chain {net {depth 0}} {
   return 0
 }
 
-# spare flip-flops: on a chain, behind their cluster's gate, which is shut in functional operation, opened by
-# the scan enable and clocked from a clock port
+# spare flip-flops: on a chain, behind their cluster's gate, which their clock's reset and the scan enable open,
+# clocked from a clock port
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 set off_chain 0
 set unclocked 0
@@ -193,17 +193,10 @@ dict for {cluster items} $found {
   if {![dict exists $items gate0]} continue
   set gate [dict get $items gate0]
   set gclk [[$gate findITerm GCLK] getNet]
-  set tied 0
-  set gate_net [[$gate findITerm GATE] getNet]
-  if {$gate_net ne "NULL"} {
-    foreach iterm [$gate_net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq [lindex [split $spare_tie_low /] 0]} {
-        set tied 1
-      }
-    }
-  }
-  if {!$tied || [source_net [[$gate findITerm SCE] getNet]] ne $scan_enable_net} {
-    puts "check_spares: [$gate getName] is not shut by a tie and opened by $scan_enable_port"
+  set enable [source_net [[$gate findITerm GATE] getNet]]
+  set resets [lmap {port name} $spare_gate_enables { [[$block findInst $name] findITerm X] getNet }]
+  if {$enable eq "NULL" || $enable ni $resets || [source_net [[$gate findITerm SCE] getNet]] ne $scan_enable_net} {
+    puts "check_spares: [$gate getName] is not enabled by a reset and opened by $scan_enable_port"
     incr open_gates
   }
   set net [[$gate findITerm CLK] getNet]
@@ -220,6 +213,10 @@ dict for {cluster items} $found {
     set clock_input [expr {[[$inst getMaster] getName] eq $clock_gate_cell ? [$inst findITerm CLK] :
       [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]}]
     set net [$clock_input getNet]
+  }
+  if {$port in $scan_clocks && $enable ne [[[$block findInst [dict get $spare_gate_enables $port]] findITerm X] getNet]} {
+    puts "check_spares: [$gate getName] is enabled by a reset of another clock than $port"
+    incr open_gates
   }
   if {[dict exists $planned $cluster] && [dict get $planned $cluster] ne $port} {
     puts "check_spares: [$gate getName] is clocked from $port, not from [dict get $planned $cluster] as placed"
@@ -239,7 +236,7 @@ dict for {cluster items} $found {
     }
   }
 }
-judge [expr {!$open_gates}] "cluster gates shut by a tie cell and opened by $scan_enable_port, $open_gates not"
+judge [expr {!$open_gates}] "cluster gates enabled by their clock's reset and opened by $scan_enable_port, $open_gates not"
 judge [expr {!$unclocked}] "spare flip-flops clocked through their gates from the clock port placement chose, $unclocked not"
 judge [expr {!$off_chain}] "spare flip-flops on the scan chains, $off_chain off them"
 
