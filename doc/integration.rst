@@ -205,14 +205,15 @@ its tie cells, all named ``spare_NN_KIND`` (for example ``spare_47_flop0``, ``sp
 were placed (Floorplan, Spare cells). ``make finish`` lists every cluster with its site and clock in
 ``build/flow/place.spares``, and the final DEF holds their places.
 
-Every spare input is tied (tie nets ``spare_NN_low0`` to ``low2`` and ``spare_NN_high0``) and every
+Every spare input but the gate enables is tied (tie nets ``spare_NN_low0`` to ``low2`` and ``spare_NN_high0``) and every
 combinational output is open. A cluster's gate hangs on the gated clock that most registers around
-it share, its enable is tied low and ``scan_en`` opens it, so the spare flip-flops shift on the chain
-of their clock and take no functional edge. A fix uses them as follows:
+it share. Its enable is the reset of that clock and ``scan_en`` opens it, so the spare flip-flops
+are cleared in a reset, shift on the chain of their clock and take no functional edge. A fix uses them as follows:
 
 * A gate: move its inputs from the tie nets onto the nets of the fix and its output onto the load.
-* A register of the gated clock that the cluster's gate hangs on: move the gate's enable onto the
-  cluster's tie-high net, or onto a load enable, and the flip-flop's data input onto the new logic.
+* A register of the gated clock that the cluster's gate hangs on: move the gate's enable from the
+  reset onto the cluster's tie-high net, or onto a load enable, and the flip-flop's data input onto
+  the new logic. The clock tree stage records in its log which leaf each gate hangs on.
   The flip-flop stays on its scan chain.
 * A register of another gated clock of the same clock port: also move the gate's clock input onto a
   leaf net of that clock near the cluster that drives fewer than eight sinks, so that no driver goes

@@ -643,7 +643,8 @@ two rows about 42 um wide (268 um2):
        inactive as on every register of the design, which resets through its data input
    * - 1 clock gate
      - ``sg13g2_slgcp_1``
-     - clocks the cluster's flip-flops; enable tied low, test enable on ``scan_en``
+     - clocks the cluster's flip-flops; enable on the reset of its clock, test enable on
+       ``scan_en``
    * - 2 inverters, 1 NAND2, 1 NOR2
      - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - set and clear terms
@@ -691,8 +692,11 @@ Placement hangs each cluster's clock gate on the clock that most registers withi
 the output of the unit gate (for example ``u_gate_scheduler``), of a register-file stream gate or the
 AXI slave's data gate, or the port's own net where no gate stands. The clock tree stage then takes the
 spare gates off while it builds the trees and hangs each on an existing leaf near it (see Power grid
-and clock tree). The gate's enable is tied low, so the spare flip-flops take no functional edge, and
-``scan_en`` opens it, so they shift with their neighbours. Each spare flip-flop is spliced into the scan chain of its clock behind the nearest
+and clock tree). The gate's enable is the reset of its clock (the output of ``u_core_reset_sync`` or
+``u_axi_reset_sync``), so the spare flip-flops are cleared in a reset and take no edge in functional
+operation, and ``scan_en`` opens it, so they shift with their neighbours. An enable tied low would do
+the same in silicon, but timing analysis then takes the gate's output as a constant, in shift mode as
+well, and leaves the spare flip-flops unclocked and the chain inputs behind them unconstrained. Each spare flip-flop is spliced into the scan chain of its clock behind the nearest
 register whose output feeds a scan data pin, so chains never mix clocks and synchronizer stages are
 passed over. Section "Using the spares" in the integration notes tells how a fix wires them.
 
@@ -740,7 +744,7 @@ own between the clusters: built that way, the clock network drew 0.31 mW more at
 trees stand, each spare gate joins the nearest leaf with room below the fanout limit that stems from
 its clock port through one or two gates, the leaf below the unit gate that placement chose where one
 lies within 30 um of the nearest. Half of them stand within 24 um of a sink of their leaf. Since
-their enables are tied low, only their clock pins load the trees.
+their enables hold only in a reset, only their clock pins load the trees.
 
 As built (release 1.2), the insertion delay to every sink at the slow corner is 2.540 ns on ``clk``
 and 2.460 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.055 ns apart, and the
