@@ -90,16 +90,20 @@ foreach edit $edits {
   }
 }
 
-# every touched net must have one driver and a load, and every input of an edited cell a net
+# every touched net must have one driver and a load, a tie cell's net excepted, and every input of an edited
+# cell a net
 set touched [lsort -unique $touched]
 set faults 0
 foreach net $touched {
   set drivers [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? 1 : [continue]} }]]
+  set tied [llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}
+  }]]
   set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
   }
-  if {$drivers != 1 || !$loads} {
+  if {$drivers != 1 || (!$loads && !$tied)} {
     puts "patch: net [$net getName] has $drivers drivers and $loads loads"
     incr faults
   }
