@@ -88,10 +88,24 @@ proc time_netlist {} {
     unannotated {Found (\d+) unannotated drivers}
     {partly annotated} {Found (\d+) partially unannotated drivers}
   }
+
+  # outputs without a net, such as the spare cells', drive nothing and have no parasitics to annotate
+  set open_outputs 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      incr open_outputs
+    }
+  }
   foreach {label pattern} $patterns {
     if {![regexp $pattern $annotation -> count]} {
       fail "the annotation report has no count of $label drivers"
       continue
+    }
+    if {$label eq "unannotated"} {
+      set count [expr {$count - $open_outputs}]
     }
     incr counted
     if {$count > 0} {
@@ -102,7 +116,7 @@ proc time_netlist {} {
     }
   }
   if {$counted == 2} {
-    say "parasitics: [lindex [regexp -inline {Found \d+ unannotated drivers} $annotation] 0]"
+    say "parasitics: [lindex [regexp -inline {Found \d+ unannotated drivers} $annotation] 0], $open_outputs of them outputs without a net"
   }
 
   # look for untimed paths
