@@ -240,7 +240,8 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
        adjustments, though they take no functional edge.
      - minor
      - Kept: they are clocked sinks in every timing view, and the clock report judges them as such.
-     - ``make clock-report``: insertion 2.340 ns on ``clk``, 2.188 ns on ``axi_clk``.
+     - ``make clock-report`` of the release run: insertion 2.503 ns on ``clk``, 2.401 ns on
+       ``axi_clk``.
    * - P13
      - The spares join the chains nearest them, so the chains of ``clk`` differ by up to 27
        flip-flops.

@@ -4,7 +4,7 @@ Enid-CHE integration notes
 Enid-CHE is delivered as one flat hard macro, ``enid_che``, for IHP SG13G2. These notes give what
 you need to place it in the receiver chip: its views, pins, clocks, resets, supplies, power and test
 access. The behaviour at the ports is in the Enid-CHE interface document. Figures come from the
-release run named in the Enid-CHE 1.2 release notes (commit f55d8a3) unless a sentence names another
+release run named in the Enid-CHE 1.3 release notes (commit 566e7a7) unless a sentence names another
 run.
 
 Views
@@ -153,7 +153,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply
 vertical TopMetal1 straps, 2.2 um wide, a VDD and VSS pair every 75.6 um over the whole core. The
 chip grid must feed them from horizontal TopMetal2 straps. The block's IR-drop figures assume a
 TopMetal2 strap of each net every 100 um, with every crossing of a TopMetal1 strap and a TopMetal2
-strap of the same net a feed point. On that grid the block's own static drop is 0.096% at the
+strap of the same net a feed point. On that grid the block's own static drop is 0.094% at the
 workload's power, against 3%. The chip's drop from its pads to those crossings comes on top.
 
 Power
@@ -166,21 +166,21 @@ Power
      - value
      - run
    * - full load, 48 streams, standard cells
-     - 11.01 mW (16.38 mW at release 1.1, 17.80 mW at release 1.0)
+     - 11.16 mW (11.01 mW at release 1.2, 16.38 mW at release 1.1, 17.80 mW at release 1.0)
      - ``full48`` testbench run on the final netlist with parasitics, slow corner (``make
        power-breakdown``, and ``make power-ratio`` alike)
    * - idle, every stream disabled, AXI polling, standard cells
-     - 0.85 mW (7.7% of full load)
+     - 0.90 mW (8.0% of full load; 0.85 mW at release 1.2)
      - ``idle`` testbench run, the same way (``make power-ratio``)
    * - sign-off power, SRAMs included
-     - 19.24 mW (26.29 mW at release 1.1, 28.16 mW at release 1.0)
+     - 19.44 mW (19.24 mW at release 1.2, 26.29 mW at release 1.1, 28.16 mW at release 1.0)
      - ``workload`` testbench run, sign-off power check at the typical corner
    * - supply current
-     - 16.0 mA on each of ``VDD`` and ``VSS``
+     - 16.2 mA on each of ``VDD`` and ``VSS``
      - the sign-off power at 1.2 V
 
 The current is an average over the workload run. The block's supply wires and vias carry it at
-0.15 of the PDK's DC current-density limits at most (``make check-current-density``), so the
+0.19 of the PDK's DC current-density limits at most (``make check-current-density``), so the
 chip grid needs no more than the TopMetal2 straps above to carry it. ``make power-breakdown`` gives
 the power of each unit and of each group of cells (clock network, registers, logic, repair buffers,
 SRAMs) for the full48 and workload runs.
@@ -189,8 +189,8 @@ Test
 ----
 
 ``scan_mode`` = 1 bypasses both reset synchronizers and ``scan_en`` = 1 shifts the eight chains at
-up to 25 MHz. Chains 0 to 4 are on ``clk``, with 1,065 or 1,066 flip-flops each, and chains 5 to 7
-on ``axi_clk``, with 877 each. No chain mixes the two clocks. In functional use tie ``scan_en`` and
+up to 25 MHz. Chains 0 to 4 are on ``clk``, with 1,080 to 1,107 flip-flops each, and chains 5 to 7
+on ``axi_clk``, with 880 to 892 each, the spare flip-flops among them. No chain mixes the two clocks. In functional use tie ``scan_en`` and
 ``scan_mode`` to 0. ``scan_in[7:0]`` may then toggle, since the scan multiplexers ignore them,
 and ``scan_out[7:0]`` stay at 0. Every clock gate opens while ``scan_en`` is 1.
 

@@ -621,7 +621,7 @@ edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the 
      - 40 um
      - the router's access to the pin edges, and room for the read-capture regions
    * - utilization
-     - 53.0% at the floorplan, 56.3% routed (release 1.2)
+     - 53.0% at the floorplan, 56.7% routed (release 1.3)
      - sizing record, and the final layout of the whole sign-off run
 
 Spare cells
@@ -713,9 +713,9 @@ The plan also put Metal5 straps over the spine. Straps parallel to the rails can
 rail under them, and straps on the rails need Metal1 to Metal5 via stacks along whole rows, which
 block the vertical routing. Straps between the rails, joined to TopMetal1 only, do work, but they
 carry no current that TopMetal1 does not, and they cost placement 34 more tracks of overflow. The
-spine therefore has none. On the grid without them the drop is 0.096% and the supply wires and vias
-carry at most 0.15 of the PDK's DC current-density limits at the workload's power (release 1.2). The
-worst is on a cell's Metal1 supply pin, and the rails reach 0.15 too, beside a clock buffer.
+spine therefore has none. On the grid without them the drop is 0.094% and the supply wires and vias
+carry at most 0.19 of the PDK's DC current-density limits at the workload's power (release 1.3). The
+worst is on a cell's Metal1 supply pin, and the rails reach 0.13.
 
 Both clock trees are rooted at the north gap, where every clock port gets a buffer. The unit clock
 gates stand on a trunk from the north gap to the centre of the coefficient channel, and the
@@ -746,12 +746,12 @@ its clock port through one or two gates, the leaf below the unit gate that place
 lies within 30 um of the nearest. Half of them stand within 24 um of a sink of their leaf. Since
 their enables hold only in a reset, only their clock pins load the trees.
 
-As built (release 1.2), the insertion delay to every sink at the slow corner is 2.540 ns on ``clk``
-and 2.460 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.055 ns apart, and the
-SRAM clock pins lead the mean by 0.548 to 0.638 ns (``make clock-report``). Between the clock ports
-and the registers stand 2,219 buffers and inverters and 177 gates (2,058 and 132 at release 1.1).
-The clock network draws 3.73 mW of full48's standard-cell power at the slow corner (``make
-power-breakdown``), against 4.63 mW at release 1.1 and 5.99 mW at release 1.0.
+As built (release 1.3), the insertion delay to every sink at the slow corner is 2.503 ns on ``clk``
+and 2.401 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.038 ns apart, and the
+SRAM clock pins lead the mean by 0.561 to 0.615 ns (``make clock-report``). The clock network holds
+2,616 buffers, inverters and gates (2,416 at release 1.2), the 266 gates among them, and draws 3.84
+mW of full48's standard-cell power at the slow corner (``make power-breakdown``), against 3.73 mW at
+release 1.2, 4.63 mW at release 1.1 and 5.99 mW at release 1.0.
 
 Scan
 ----
@@ -785,8 +785,8 @@ changed, and the design review's rows G1 to G3 cover the change.
 How the targets were met
 ------------------------
 
-Figures are from the release run of release 1.2 (``make release`` from a clean checkout of commit
-f55d8a3, 2026-12-26) unless a row names another run.
+Figures are from the release run of release 1.3 (``make release`` from a clean checkout of commit
+566e7a7, 2026-12-26) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +798,7 @@ f55d8a3, 2026-12-26) unless a row names another run.
    * - 103 MHz core clock, 0.3 ns setup uncertainty
      - ``N`` = 3 MAC columns; the history read stage kept free of logic; capture registers held at
        the SRAM pins by placement regions; SRAM clock pins led by 0.5 to 0.7 ns
-     - setup slack +1.653 ns at the slow corner
+     - setup slack +1.795 ns at the slow corner
    * - hold, 50 ps, fast corner too
      - repair at both corners in the flow, the reset inputs included as shift mode times them, and
        to 0.09 ns in the ECO on extracted parasitics
@@ -814,33 +814,39 @@ f55d8a3, 2026-12-26) unless a row names another run.
      - no TopMetal2 shape
    * - static IR drop 3%
      - TopMetal1 straps every 75.6 um, joined to the rails and to Metal5 over the SRAMs
-     - 0.096% at the workload's power
-   * - insertion delay 2.65 ns (1.1 and 1.2; 2.7 ns at 1.0)
+     - 0.094% at the workload's power
+   * - insertion delay 2.65 ns (since 1.1; 2.7 ns at 1.0)
      - trees rooted at the north gap, unit gates on a trunk, gates by load enable beside their
-       registers, 150 ps slew aim, the ECO's cap at 2.55 ns
-     - clk 2.540 ns, axi_clk 2.460 ns
-   * - idle power 15%
-     - clock gates on every unit, each closing within 10 cycles of the last transfer
-     - 7.70% (0.848 mW against 11.01 mW)
-   * - full-load power, 1.2: full48 at most 14.0 mW of standard cells
+       registers, spare gates on existing leaves, 150 ps slew aim, the ECO's cap at 2.55 ns
+     - clk 2.503 ns, axi_clk 2.401 ns
+   * - idle power, 1.3: at most 0.90 mW and 15%
+     - clock gates on every unit, each closing within 10 cycles of the last transfer; spare gates
+       on leaves of gated clocks
+     - 0.897 mW, 8.04% of 11.16 mW
+   * - full-load power, 1.3: full48 at most 11.3 mW of standard cells
      - leaves filled to the fanout limit on ``sg13g2_buf_2`` drivers (1.1); 45 gates by load enable
-       (1.2)
-     - 11.01 mW (16.38 mW at 1.1, 17.80 mW at 1.0)
-   * - sign-off power, 1.2: no higher than 1.1's 26.29 mW
+       (1.2); spare gates on existing leaves rather than leaves of their own (1.3)
+     - 11.16 mW (11.01 mW at 1.2, 16.38 mW at 1.1, 17.80 mW at 1.0)
+   * - sign-off power, 1.3: at most 19.5 mW
      - as above
-     - 19.24 mW, workload run, typical corner
+     - 19.44 mW, workload run, typical corner
    * - clock gating checks at the slow corner, 0.3 ns uncertainty
      - enables taken from registers on the parent clock, one cycle ahead of the load
-     - worst enable slack +2.474 ns (``make gating-slack``)
-   * - global-route overflow, 1.2: no more than 1.1's 12 tracks
-     - channel and strips packed looser (1.1); the channel's mouths at 20% density (1.2)
-     - 10 tracks, detailed routing without a violation
+     - worst enable slack +2.344 ns over 266 gates (``make gating-slack``)
+   * - global-route overflow at most 12 tracks
+     - channel and strips packed looser (1.1); the channel's mouths at 20% density (1.2), 60 um
+       either side of the banks' ends (1.3)
+     - 2 tracks, detailed routing without a violation
    * - 4.1 M/s
      - ``N`` = 3, one estimate every 22 read cycles (4.68 M/s peak)
      - 4.669 M/s in the ``workload`` run
+   * - spare cells, 1.3: 1.5 to 3% of the logic cells, a spare flip-flop within 150 um of every
+       register
+     - greedy cover of the placed registers at 140 um, clusters fixed and kept from repair
+     - 81 clusters, 1,215 cells (2.75%), farthest register 140.1 um (``make check-spares``)
    * - full scan
      - every flip-flop a scan flip-flop, eight chains, every gate with a test enable
-     - shift slack +19.19 ns; chains flushed in ``make scan-shift``
+     - shift slack +19.61 ns; chains flushed in ``make scan-shift``, spare flip-flops included
 
 Sign-off
 --------

@@ -75,3 +75,19 @@ byte, the one that the 1.2 release run built from a clean checkout.
    deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
 
 No marker, so nothing was fixed.
+
+Release 1.3 layout
+------------------
+
+``make drc-full`` ran on the release 1.3 layout (built in the working copy at eight threads from the
+same sources as the release commit 566e7a7), from 10:11 to 10:41 UTC on 2026-12-26. Its GDS (SHA-256
+614f712e...) equals, byte for byte, the one that the 1.3 release run built from a clean checkout.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1757 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
+
+No marker, so nothing was fixed.

@@ -463,3 +463,157 @@ hold, where a row gives it, is higher.
      - 0
      - -
      - DRC with the extra rules
+   * - 08:14 (26th)
+     - layout with spare trees (spare root gate a clock), clusters after the first placement
+     - 87ea6f3's flow, trial
+     - GDS
+     - +1.609
+     - 0
+     - +0.102
+     - 36
+     - 0
+     - 1,011,151
+     - Spare cells; dropped
+   * - 08:30 (26th)
+     - cluster gates on the clock ports, no spare tree, six threads
+     - trial
+     - route
+     - +1.571
+     - 0
+     - -0.011
+     - 11
+     - 0
+     - 988,861
+     - Spare cells; shows the cause
+   * - 08:37 (26th)
+     - cluster gates on the shared clock, channel mouths 60 um, seven threads
+     - trial
+     - GDS
+     - +1.726
+     - 0
+     - +0.094
+     - 9
+     - 0
+     - 999,898
+     - Spare cells; kept
+   * - 08:57 (26th)
+     - clusters after the second placement, reach 140 um from the flip-flops
+     - eba755e
+     - GDS
+     - +1.678
+     - 0
+     - +0.092
+     - 5
+     - 0
+     - 993,629
+     - Spare cells; farthest register 140.1 um
+   * - 09:04 (26th)
+     - equivalence of the placed netlist with the spares (``make equivalence``)
+     - e43c953
+     - proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Spare cells; no difference
+   * - 09:21 (26th)
+     - spare gates hung on existing leaves after the trees
+     - 750409f
+     - GDS
+     - +1.646
+     - 0
+     - +0.094
+     - 7
+     - 0
+     - 993,702
+     - Spare cells; full48 11.26 mW on the flow's parasitics
+   * - 09:34 to 10:11 (26th)
+     - first release run (``make release``)
+     - ead23ba
+     - sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Spare cells; constrained failed on 133 chain inputs behind the spares
+   * - 09:47 (26th)
+     - cluster gates opened by their clock's reset
+     - 8225c83
+     - GDS
+     - +1.694
+     - 0
+     - +0.101
+     - 2
+     - 0
+     - 994,142
+     - Spare cells; release layout
+   * - 09:53 to 10:40 (26th)
+     - second release run
+     - ed6ff7c
+     - sign-off
+     - +1.795
+     - 0
+     - +0.107
+     - 2
+     - 0
+     - 994,142
+     - Spare cells; SIGNOFF PASS (28 checks), the views' check failed on the spares' open outputs
+   * - 09:54 to 09:57 (26th)
+     - ``make eco-trial``: a spare buffer into one net, frozen, equivalence and slack
+     - fb112ed
+     - patch
+     - +1.795
+     - 0
+     - +0.107
+     - -
+     - 0
+     - -
+     - Spare cells; frozen passed, 4 nets rerouted
+   * - 10:11 to 10:41 (26th)
+     - drc with the PDK's extra rules (``make drc-full``), 1.3 layout
+     - 566e7a7's layout
+     - drc
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRC with the extra rules
+   * - 10:18 (26th)
+     - ``make gating-slack`` on the 1.3 release layout
+     - 566e7a7's layout
+     - report
+     - +2.344 (gates)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 266 gates, spare gates from +4.003
+   * - 10:45 to 11:49 (26th)
+     - ``make release SIGNOFF_FLAGS=--record`` from a clean checkout
+     - 566e7a7
+     - release
+     - +1.795
+     - 0
+     - +0.107
+     - 2
+     - 0
+     - 994,142
+     - release 1.3 notes; SIGNOFF PASS at the release bars, nothing open; full48 11.16 mW, idle 0.897 mW
+   * - 11:05 to 11:15 (26th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - 566e7a7
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed
