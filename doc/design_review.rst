@@ -3,9 +3,10 @@ Enid-CHE design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked
 concrete cases through it. A second review of the plan added the cases S1 to S4, the review of
-release 1.2's clock gates by load enable added G1 to G3, and the review of release 1.3's spare cells
-and patch stage added P1 to P14. Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+release 1.2's clock gates by load enable added G1 to G3, the review of release 1.3's spare cells
+and patch stage added P1 to P14, and the review of release 1.3.1's coefficient access rule added A1
+to A6. Each row gives the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it.
 Test names are testbench runs (``+test=NAME``), and run names are records in runs/.
 
 .. list-table::
@@ -255,6 +256,72 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - minor
      - The specification's floorplan, clock tree and scan sections describe them.
      - This review's reading of the specification.
+   * - A1
+     - Release 1.3's coefficient store issues an AXI coefficient access in every cycle in which
+       ``acc_req`` is high and its bank is free. One access therefore makes up to five bank accesses
+       of the same word and up to five ``acc_done`` pulses. The bridge takes the first pulse, and the
+       others arrive while ``acc_req`` is low, before the next request can cross.
+     - minor
+     - Release 1.3.1 replaces the waiting flag by ``access_sent``, which is set in the access's first
+       free cycle and cleared when ``acc_req`` falls, so each access is issued exactly once. That
+       cycle is the one of the first access at 1.3, so the AXI response and the estimate reads do not
+       change.
+     - ``make coef-store-test`` (one bank access and one ``acc_done`` for each access, with the bank
+       blocked for 0 to several cycles, at the 1.3 response cycle); ``make prove-coef-access``;
+       ``coef``.
+   * - A2
+     - ``access_sent`` clears at the first coefficient clock edge after ``acc_req`` falls, and only
+       the gate's linger passes that edge. If the gate stopped in that cycle, the next request would
+       find ``access_sent`` still set and never be issued, and its AXI access would wait until a reset
+       ended it.
+     - minor
+     - Kept. ``coef_linger`` holds the gate open for 5 cycles after ``acc_req`` falls, and the access
+       rule needs one of them. It no longer depends on the scheduler's read order. The
+       specification's Clock gating section must state the one edge, so that a change of the enable
+       of ``u_gate_coef`` runs the proof again.
+     - ``make prove-coef-access``, with the gate free to stop once its linger has ended, and a
+       self-test case in which the gate may stop as soon as ``acc_req`` falls, which must end in a
+       counterexample.
+   * - A3
+     - A request that a reset ends makes a bank access only if it was issued before the reset's
+       first cycle, and the bridge takes no ``acc_done`` for it. A check that expects exactly one of
+       each for every request fails there, and one that assumes the resets away leaves out the
+       phases that the change touches.
+     - minor
+     - None in the RTL. Either reset clears ``acc_req``, ``access_sent``, the delay lines,
+       ``acc_done`` and the bank pin registers at the same edge, with the coefficient gate open,
+       because an AXI reset resets the core as well. An access issued in the reset's first cycle
+       never reaches the macro, and a write lands as a whole word or not at all. The unit test and
+       the proof must count such a request as at most one bank access and no ``acc_done`` after the
+       edge at which the reset acts, with resets free in every phase.
+     - ``core_reset``, ``axi_reset``, ``both_resets``; ``make prove-coef-access``.
+   * - A4
+     - A mutant that holds ``access_sent`` at 0, or drops it from ``access_issue``, brings back
+       release 1.3's repeated accesses and changes no port, so the testbench cannot catch it, as with
+       survivor 111 at release 1.2. In that draw the main bench alone caught 27 of 30 general
+       mutants, where 26 are required.
+     - minor
+     - None in the RTL. The record "Mutants" argues such a survivor from the unit test's counts and
+       the proof.
+     - ``make coef-store-test`` and ``make prove-coef-access``; sign-off's mutant check.
+   * - A5
+     - ``make prove-coef-waiting`` proves the waiting flag that the draft removes, and its mutant
+       script stops on the new store, which has no flag assignment. The same target runs the
+       scheduler proof, which gives the read order behind the wait of at most one core cycle, and the
+       draft's CI list no longer names the target. The README's open items and the record "Mutants"
+       still describe the flag.
+     - minor
+     - Retire the flag's proof, its model and its mutant script with the change, and keep the
+       scheduler proof and its ``free_gate`` case in CI. Bring the README's open items and the record
+       to release 1.3.1.
+     - ``ci-checks`` and ``ci-selftests``, once they run the scheduler proof again.
+   * - A6
+     - The specification bounds the wait of an AXI coefficient access but does not say how many bank
+       accesses and ``acc_done`` pulses it makes, which the unit test and the proof check.
+     - minor
+     - The Coefficient pool section must state that each access is issued to its bank once, in the
+       first cycle in which no estimate read uses that bank, and is answered with one ``acc_done``.
+     - This review's reading of the specification.
 
 The same review worked through idle and mode changes, enable timing at the slow corner, scan shift,
 resets in mid-traffic and the insertion delay, and found no other fault. Every new enable is the old
@@ -267,3 +334,17 @@ The review of the spare cells read the placement, clock, ECO and patch scripts a
 against a built layout, and worked through the spares' reach against the regions, strips, channel
 and bands, their clock and scan, idle and full-load power, what repair and the sweeps do to them, and
 the patch stage on a full layout. It ran no tool.
+
+The review of release 1.3.1's coefficient access rule read the draft coefficient store against
+release 1.3's, the clock bridge, the bank wrapper, and the coefficient clock gate and reset
+synchronizers in ``enid_che``, and held them to the specification's Coefficient pool, Clocks, resets
+and modes, and Clock gating sections and the interface document's Registers, Response times and
+Resets sections. It worked cycle by cycle through an access issued at once with the bridge's
+earliest next request, accesses blocked for 1, 2, 8 and more cycles, a core reset, an AXI reset and
+both in each phase of an access, the first access after each reset, the coefficient gate closing
+after a request, and scan shift with the change to capture. It found no fault in the draft RTL and
+no change at any port. An access is still issued in the first cycle in which its bank is free, the
+cycle of release 1.3's first access, so ``acc_done``, the AXI response and the estimate reads keep
+their cycles and data. A longer block delays only its own access and leaves no late ``acc_done`` for
+the next request, and after a scan load a reset clears ``access_sent`` with its gate open. It ran no
+tool.
