@@ -17,7 +17,7 @@ module enid_coef_store (
 
   localparam int BANKS = 2;
 
-  logic                   access_waiting;
+  logic                   access_sent;
   logic                   access_pending;
   logic                   access_blocked;
   logic                   access_issue;
@@ -35,17 +35,18 @@ module enid_coef_store (
   logic [2:0]             access_bank_delay;
   logic                   access_clk;
 
-  // Let an access take the first cycle in which its bank has no estimate read,
-  // because estimate reads must never wait or change.
-  assign access_pending = acc_req | access_waiting;
+  // Issue each access once, in the first cycle in which its bank has no estimate read,
+  // because estimate reads must never wait or change. The bridge holds acc_req until
+  // acc_done, so the access stays sent until the request falls.
+  assign access_pending = acc_req & ~access_sent;
   assign access_blocked = rd_valid & (rd_addr[0] == acc_addr[0]);
   assign access_issue = access_pending & ~access_blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      access_waiting <= 1'b0;
+      access_sent <= 1'b0;
     end else begin
-      access_waiting <= access_pending & access_blocked;
+      access_sent <= acc_req & (access_sent | access_issue);
     end
   end
 
