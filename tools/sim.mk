@@ -16,3 +16,7 @@ SIM_FOUR_STATE_OPTIONS = -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --seed
 # four-state run of testbench $(1) on sources $(2), log $(3), include folders $(4), defines $(5)
 four_state_sim = poppy sim --top $(1) $(SIM_FOUR_STATE_OPTIONS) $(addprefix -D,$(5)) $(addprefix -I,$(4)) \
   $(2) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(3) 2>&1
+
+# unit test run of testbench $(1) on sources $(2), log $(3), stopped after $(4) seconds
+unit_sim = timeout $(4) poppy sim --top $(1) -nospecify -DFUNCTIONAL --threads 1 --seed $(SIM_SEED) \
+  $(2) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(3) 2>&1
