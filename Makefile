@@ -25,6 +25,7 @@ RTL_INCLUDES = $(call design_list,inc)
 include tools/tools.mk
 include mk/checks.mk
 include mk/formal.mk
+include mk/coef_store.mk
 include mk/ci.mk
 include mk/power.mk
 include mk/power_breakdown.mk
