@@ -20,9 +20,10 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
-// Coefficient SRAM with one watched word
-// The proof drives watch_address and other_word through hierarchical names. A read of any other address
-// returns other_word, which the proof shares between the two stores, so the model remembers one word only.
+// Coefficient SRAM at its pins
+// The model keeps no words. A read returns read_word, which the proof drives with a free input through a
+// hierarchical name. Every access flips access_toggle and keeps the pins that it sampled, so the proof can
+// count accesses on clk.
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -43,29 +44,26 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic [63:0] A_BIST_BM
 );
 
-  logic [8:0]  watch_address;
-  logic [63:0] other_word;
-  logic [63:0] watched_word;
-  logic [63:0] written_word;
-  logic        hit;
-  logic        dout_watched;
+  logic [63:0] read_word;
+  logic        access_toggle;
+  logic        access_write;
+  logic [8:0]  access_address;
+  logic [63:0] access_data;
 
-  assign hit = A_ADDR == watch_address;
-  assign written_word = (watched_word & ~A_BM) | (A_DIN & A_BM);
-
-  // write, with write-through, or read
+  // sample the pins of an access
   always_ff @(posedge A_CLK) begin
-    if (A_MEN && A_WEN) begin
-      if (hit) begin
-        watched_word <= written_word;
-      end
-      if (A_REN) begin
-        A_DOUT <= hit ? written_word : other_word;
-        dout_watched <= hit;
-      end
-    end else if (A_MEN && A_REN) begin
-      A_DOUT <= hit ? watched_word : other_word;
-      dout_watched <= hit;
+    if (A_MEN) begin
+      access_toggle <= ~access_toggle;
+      access_write <= A_WEN;
+      access_address <= A_ADDR;
+      access_data <= A_DIN;
+    end
+  end
+
+  // read, with write-through
+  always_ff @(posedge A_CLK) begin
+    if (A_MEN && A_REN) begin
+      A_DOUT <= A_WEN ? A_DIN : read_word;
     end
   end
 

@@ -4,7 +4,7 @@
 set -u
 
 if [ $# -ne 4 ]; then
-  echo "usage: run_task.sh SBY_FILE TASK pass|fail WORK_DIR"
+  echo "usage: run_task.sh SBY_FILE TASK pass|reach|fail WORK_DIR"
   exit 1
 fi
 sby_file=$1
@@ -22,12 +22,12 @@ code=$?
 seconds=$(( $(date +%s) - start ))
 result=$(cut -d ' ' -f 1 "$work/status" 2>/dev/null)
 result=${result:-no status}
-grep -E 'summary: (engine_|  failed|successful|counterexample)' "$log" | sed 's/^SBY *[0-9:]* //'
+grep -E 'summary: (engine_|  failed|  reached|unreached|successful|counterexample)' "$log" | sed 's/^SBY *[0-9:]* //'
 echo "formal: $task ended $result (sby status $code) after $seconds s, log $log"
 
 # judge the end
-# A pass needs an unbounded proof, k-induction or PDR, and a failure needs a counterexample. A bounded pass, an
-# unknown end, a time-out or an error fails both ways.
+# A pass needs an unbounded proof, k-induction or PDR, a reach needs every cover statement reached, and a
+# failure needs a counterexample. A bounded pass, an unknown end, a time-out or an error fails all three.
 if [ "$expect" = pass ]; then
   if [ $code -eq 0 ] && [ "$result" = PASS ]; then
     if grep -q 'successful proof by k-induction' "$log"; then
@@ -40,6 +40,15 @@ if [ "$expect" = pass ]; then
     fi
   fi
   echo "formal: $task FAIL, no complete proof"
+  exit 1
+fi
+if [ "$expect" = reach ]; then
+  reached=$(grep -c 'Reached cover statement in step' "$log")
+  if [ $code -eq 0 ] && [ "$result" = PASS ] && [ "$reached" -gt 0 ] && ! grep -qi 'unreached cover statement' "$log"; then
+    echo "formal: $task PASS, all $reached cover statements reached"
+    exit 0
+  fi
+  echo "formal: $task FAIL, a cover statement was not reached"
   exit 1
 fi
 if [ $code -eq 2 ] && [ "$result" = FAIL ] && [ -s "$work/engine_0/trace.vcd" ]; then

@@ -14,11 +14,11 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 6
 
-# four-state simulation and scan shift of the placed design, and the coefficient store proof
-ci-checks: xcheck scan-shift prove-coef-waiting
+# four-state simulation and scan shift of the placed design, the coefficient store's unit test and proof
+ci-checks: xcheck scan-shift coef-store-test prove-coef-access
 
 # the own checks on their bad inputs
-ci-selftests: check-tm2-selftest scan-shift-selftest xcheck-selftest prove-coef-waiting-selftest
+ci-selftests: check-tm2-selftest scan-shift-selftest xcheck-selftest coef-store-test-selftest prove-coef-access-selftest
 
 # Each part runs to its end, the function checks beside the flow, and the last line counts them.
 ci:
