@@ -51,3 +51,17 @@ define prove_equal
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; exit $$status
 endef
+
+# registers and pins whose function differs between netlists $(1) and $(2), with registers paired by name, in
+# folder $(3). eqcheck answers 1 where they differ, which is the expected answer here; 0 says that nothing
+# differs, and anything else that it could not compare, so both fail.
+define diff_cones
+	rm -rf $(3) && mkdir -p $(3)
+	cp $(1) $(3)/before.v
+	cp $(2) $(3)/after.v
+	cd $$(realpath $(3)) && eqcheck before.v after.v --top $(TOP) $(foreach l,$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(l)) \
+	  --paired --clock clk --clock axi_clk --const scan_en=0 --report report.json --log eqcheck.log \
+	  --threads $(THREADS) --wall 900 > eqcheck.out 2>&1; status=$$?; \
+	  test $$status -eq 1 || { tail -8 eqcheck.out; echo "eco-diff: the comparison answered $$status, not a difference"; exit 1; }
+	python3 tools/cone_diff.py $(3)/report.json
+endef
