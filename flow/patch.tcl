@@ -37,6 +37,15 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "patch: [llength $edits] edits in $patch_file"
 
+# Keep the new wiring off the layers that the patch must leave as they were: global routing sees no room
+# there, so the changed nets' guides stay below.
+if {[info exists ::env(PATCH_HELD_LAYERS)]} {
+  foreach layer $::env(PATCH_HELD_LAYERS) {
+    set_global_routing_layer_adjustment $layer 1.0
+  }
+  puts "patch: no new wiring on $::env(PATCH_HELD_LAYERS)"
+}
+
 # make the edits in an incremental routing session
 global_route -start_incremental
 set touched {}
