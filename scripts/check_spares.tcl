@@ -14,6 +14,37 @@ proc judge {ok what} {
   }
 }
 
+# edits of a metal-only patch, if the layout carries one: pins by instance, with the net each must be on
+set patch_pins {}
+set patch_nets {}
+if {[info exists ::env(SPARE_PATCH)] && $::env(SPARE_PATCH) ne ""} {
+  set patch_file $::env(SPARE_PATCH)
+  if {![file readable $patch_file]} {
+    error "check_spares: no patch file $patch_file"
+  }
+  set stream [open $patch_file]
+  while {[gets $stream line] >= 0} {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line eq ""} continue
+    set words [regexp -all -inline {\S+} [string map {\\ {}} $line]]
+    switch -regexp -- $line {
+      {^net\s+\S+$} { lappend patch_nets [lindex $words 1] }
+      {^connect\s+\S+\s+\S+\s+\S+$} { dict set patch_pins [lindex $words 1] [lindex $words 2] [lindex $words 3] }
+      {^disconnect\s+\S+\s+\S+$} { dict set patch_pins [lindex $words 1] [lindex $words 2] "" }
+      default { error "check_spares: unread line in $patch_file: $line" }
+    }
+  }
+  close $stream
+  if {![dict size $patch_pins]} {
+    error "check_spares: $patch_file holds no edit"
+  }
+  puts "check_spares: [dict size $patch_pins] instances edited by $patch_file"
+}
+proc patched {inst pin} {
+  global patch_pins
+  expr {[dict exists $patch_pins [$inst getName] $pin]}
+}
+
 # damage the layout for the check's own test
 if {[info exists ::env(SPARE_CHECK_DAMAGE)] && $::env(SPARE_CHECK_DAMAGE) ne ""} {
   puts "check_spares: damaging the layout with $::env(SPARE_CHECK_DAMAGE)"
@@ -84,6 +115,26 @@ close $stream
 if {!$logic} {
   error "check_spares: no cell read in $synth_file"
 }
+# every edit of the patch stands in the layout
+set unwired 0
+set edits 0
+dict for {name pins} $patch_pins {
+  set inst [$block findInst $name]
+  dict for {pin net_name} $pins {
+    incr edits
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$iterm eq "NULL" || $actual ne $net_name} {
+      puts "check_spares: $name/$pin is on '$actual', the patch puts it on '$net_name'"
+      incr unwired
+    }
+  }
+}
+if {[dict size $patch_pins]} {
+  judge [expr {!$unwired}] "$edits pin edits of the patch stand in the layout, $unwired not"
+}
+
 judge [expr {[dict size $found] == [dict size $planned]}] \
   "[dict size $found] clusters in the layout, [dict size $planned] placed"
 dict for {name port} $planned {
@@ -117,6 +168,7 @@ dict for {cluster items} $found {
   dict for {item inst} $items {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[patched $inst [[$iterm getMTerm] getName]]} continue
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && $net eq "NULL"} {
         puts "check_spares: [$inst getName]/[[$iterm getMTerm] getName] is open"
@@ -127,9 +179,13 @@ dict for {cluster items} $found {
         puts "check_spares: [$inst getName] drives [$net getName]"
         incr loose
       }
+      # a tie may be left without a load once a patch has taken its last pin
+      set tied_pins [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+      set cluster_patched [llength [lmap spare [dict values $items] {
+        expr {[dict exists $patch_pins [$spare getName]] ? 1 : [continue]} }]]
       if {[$iterm isOutputSignal] && [string match tie_* $item] &&
-          ($net eq "NULL" || [llength [$net getITerms]] - 1 > $spare_tie_fanout)} {
-        puts "check_spares: [$inst getName] ties [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}] pins"
+          ($tied_pins > $spare_tie_fanout || (!$tied_pins && !$cluster_patched))} {
+        puts "check_spares: [$inst getName] ties $tied_pins pins"
         incr loose
       }
     }
@@ -183,23 +239,9 @@ proc feeds_chain {net {depth 0}} {
   return 0
 }
 
-# spare flip-flops: on a chain, behind their cluster's gate, which their clock's reset and the scan enable open,
-# clocked from a clock port
-set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
-set off_chain 0
-set unclocked 0
-set open_gates 0
-dict for {cluster items} $found {
-  if {![dict exists $items gate0]} continue
-  set gate [dict get $items gate0]
-  set gclk [[$gate findITerm GCLK] getNet]
-  set enable [source_net [[$gate findITerm GATE] getNet]]
-  set resets [lmap {port name} $spare_gate_enables { [[$block findInst $name] findITerm X] getNet }]
-  if {$enable eq "NULL" || $enable ni $resets || [source_net [[$gate findITerm SCE] getNet]] ne $scan_enable_net} {
-    puts "check_spares: [$gate getName] is not enabled by a reset and opened by $scan_enable_port"
-    incr open_gates
-  }
-  set net [[$gate findITerm CLK] getNet]
+# clock port that drives a clock net through the tree's buffers and gates
+proc clock_port {net} {
+  global clock_gate_cell
   set port ""
   for {set depth 0} {$depth < 40 && $net ne "NULL" && $port eq ""} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -214,7 +256,33 @@ dict for {cluster items} $found {
       [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]}]
     set net [$clock_input getNet]
   }
-  if {$port in $scan_clocks && $enable ne [[[$block findInst [dict get $spare_gate_enables $port]] findITerm X] getNet]} {
+  return $port
+}
+
+# spare flip-flops: on a chain, behind their cluster's gate, which their clock's reset and the scan enable open,
+# clocked from a clock port
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set off_chain 0
+set unclocked 0
+set open_gates 0
+dict for {cluster items} $found {
+  if {![dict exists $items gate0]} continue
+  set gate [dict get $items gate0]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set enable [source_net [[$gate findITerm GATE] getNet]]
+  set resets [lmap {port name} $spare_gate_enables { [[$block findInst $name] findITerm X] getNet }]
+  set enable_moved [patched $gate GATE]
+  if {$enable_moved} {
+    puts "check_spares: [$gate getName] is enabled by [[[$gate findITerm GATE] getNet] getName] as the patch says"
+  }
+  if {(!$enable_moved && ($enable eq "NULL" || $enable ni $resets)) ||
+      [source_net [[$gate findITerm SCE] getNet]] ne $scan_enable_net} {
+    puts "check_spares: [$gate getName] is not enabled by a reset and opened by $scan_enable_port"
+    incr open_gates
+  }
+  set port [clock_port [[$gate findITerm CLK] getNet]]
+  if {!$enable_moved && $port in $scan_clocks &&
+      $enable ne [[[$block findInst [dict get $spare_gate_enables $port]] findITerm X] getNet]} {
     puts "check_spares: [$gate getName] is enabled by a reset of another clock than $port"
     incr open_gates
   }
@@ -224,7 +292,17 @@ dict for {cluster items} $found {
   }
   dict for {item inst} $items {
     if {![string match flop* $item]} continue
-    if {$gclk eq "NULL" || [[$inst findITerm CLK] getNet] ne $gclk || $port ni $scan_clocks} {
+    if {[patched $inst CLK]} {
+      # a flip-flop that the patch moves onto a clock leaf must stay on its cluster's clock port
+      set clock_net [[$inst findITerm CLK] getNet]
+      set flop_port [expr {$clock_net eq "NULL" ? "" : [clock_port $clock_net]}]
+      if {$flop_port ni $scan_clocks || ([dict exists $planned $cluster] && [dict get $planned $cluster] ne $flop_port)} {
+        puts "check_spares: [$inst getName] is clocked from '$flop_port', not from its cluster's clock port"
+        incr unclocked
+      } else {
+        puts "check_spares: [$inst getName] is clocked by [$clock_net getName] from $flop_port as the patch says"
+      }
+    } elseif {$gclk eq "NULL" || [[$inst findITerm CLK] getNet] ne $gclk || $port ni $scan_clocks} {
       puts "check_spares: [$inst getName] is not clocked through its cluster's gate from a clock port"
       incr unclocked
     }
@@ -236,16 +314,34 @@ dict for {cluster items} $found {
     }
   }
 }
-judge [expr {!$open_gates}] "cluster gates enabled by their clock's reset and opened by $scan_enable_port, $open_gates not"
-judge [expr {!$unclocked}] "spare flip-flops clocked through their gates from the clock port placement chose, $unclocked not"
+judge [expr {!$open_gates}] "cluster gates enabled by their clock's reset or the patch and opened by $scan_enable_port, $open_gates not"
+judge [expr {!$unclocked}] "spare flip-flops clocked through their gates, or as the patch says, from the clock port placement chose, $unclocked not"
 judge [expr {!$off_chain}] "spare flip-flops on the scan chains, $off_chain off them"
 
-# reach: every register within the limit of a spare flip-flop
-set reach [expr {round($spare_reach_limit * $dbu)}]
-set bins {}
+# spares that the patch uses, by kind, and those left
+set used {}
+set left 0
 dict for {cluster items} $found {
   dict for {item inst} $items {
-    if {![string match flop* $item]} continue
+    if {[dict exists $patch_pins [$inst getName]]} {
+      dict incr used [regsub {\d+$} $item {}]
+    } elseif {![string match tie_* $item]} {
+      incr left
+    }
+  }
+}
+set used_count [tcl::mathop::+ 0 {*}[dict values $used]]
+puts "check_spares: $used_count spares used by the patch ([join [lmap {kind count} $used { list $count $kind }] {, }]),\
+  $left spares left, ties aside"
+
+# reach: every register within the limit of a spare flip-flop that the patch left
+set reach [expr {round($spare_reach_limit * $dbu)}]
+set bins {}
+set free_flops 0
+dict for {cluster items} $found {
+  dict for {item inst} $items {
+    if {![string match flop* $item] || [dict exists $patch_pins [$inst getName]]} continue
+    incr free_flops
     set box [$inst getBBox]
     dict lappend bins [list [expr {[$box xCenter] / $reach}] [expr {[$box yCenter] / $reach}]] \
       [list [$box xCenter] [$box yCenter]]
@@ -286,8 +382,8 @@ foreach inst [$block getInsts] {
     set worst_name [$inst getName]
   }
 }
-judge [expr {$registers > 0 && !$beyond}] [format "%d registers within %.0f um of a spare flip-flop, %d beyond, farthest %.1f um (%s)" \
-  $registers $spare_reach_limit $beyond $worst $worst_name]
+judge [expr {$registers > 0 && !$beyond}] [format "%d registers within %.0f um of one of %d unused spare flip-flops, %d beyond, farthest %.1f um (%s)" \
+  $registers $spare_reach_limit $free_flops $beyond $worst $worst_name]
 
 if {$failures} {
   puts "check_spares: FAIL, $failures findings"
