@@ -17,6 +17,20 @@ RTL_PARAMETERS :=
 endif
 
 FUNC_SDC := constraints/func.sdc
+
+# Release 1.3.1 is release 1.3's layout with a metal-only patch. The base is built again from the 1.3 commit and
+# must equal that release's GDS before the patch goes on. LAYOUT_DIR is the layout that the checks judge.
+BASE_COMMIT := 566e7a73f3d14a24f4e3045c9c8b07af994f1cfa
+BASE_DIR := build/base
+BASE_FLOW_DIR := $(BASE_DIR)/source/build/flow
+BASE_GDS_SHA256 := eco/base_1_3.sha256
+BASE_THREADS := 8
+ECO_BASE ?= $(BASE_FLOW_DIR)
+ECO_DIR ?= build/patched
+PATCH ?= eco/coef_access_once.patch
+ECO_HELD_LAYERS ?= Metal5 TopMetal1
+ECO_SYNTH ?= $(FLOW_DIR)/synth.v
+LAYOUT_DIR ?= $(ECO_DIR)
 design_list = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1)))
 RTL_FILES = $(call design_list,files)
@@ -87,6 +101,13 @@ early: $(FLOW_DIR)/place.def
 check-floorplan: $(FLOW_DIR)/place.def
 	$(call layout_step,scripts/check_floorplan.tcl,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/check_floorplan)
 
+# the same check on the placed database behind the signed-off layout, which for a patched layout is the base's,
+# since a metal-only patch moves no cell
+PLACED_DIR = $(if $(wildcard $(LAYOUT_DIR)/place.odb),$(LAYOUT_DIR),$(ECO_BASE))
+.PHONY: check-floorplan-placed
+check-floorplan-placed: $(LAYOUT_DIR)/final.def
+	$(call layout_step,scripts/check_floorplan.tcl,$(PLACED_DIR)/place.odb,$(LAYOUT_DIR)/check_floorplan)
+
 # the check must fail on a damaged layout
 check-floorplan-test: $(FLOW_DIR)/place.def
 	@for case in tests/cases/floorplan_*.tcl; do \
@@ -100,25 +121,41 @@ check-floorplan-test: $(FLOW_DIR)/place.def
 	  echo "ok: $$case failed the check"; \
 	done
 
-# spare cells of the final layout against the clusters that placement made, and their reach
-check-spares: $(FLOW_DIR)/final.def
-	SPARE_PLAN=$(FLOW_DIR)/place.spares SPARE_SYNTH=$(FLOW_DIR)/synth.v $(call layout_step,scripts/check_spares.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/check_spares)
-	@grep -E '^check_spares:' $(FLOW_DIR)/check_spares.log
+# spare cells of the final layout against the clusters that placement made, the patch's spares against the patch,
+# and the reach of the spare flip-flops that are left
+SPARE_PATCH = $(wildcard $(LAYOUT_DIR)/patch.txt)
+check-spares: $(LAYOUT_DIR)/final.def
+	SPARE_PLAN=$(LAYOUT_DIR)/place.spares SPARE_SYNTH=$(LAYOUT_DIR)/synth.v SPARE_PATCH=$(SPARE_PATCH) $(call layout_step,scripts/check_spares.tcl,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/check_spares)
+	@grep -E '^check_spares:' $(LAYOUT_DIR)/check_spares.log
 
 # the check must fail on a layout without the channel's clusters, on their count and on their reach
-check-spares-selftest: $(FLOW_DIR)/final.def
+check-spares-selftest: $(LAYOUT_DIR)/final.def
 	@echo "check-spares on tests/cases/spares_channel_removed.tcl, expected to fail"
-	@if SPARE_CHECK_DAMAGE=tests/cases/spares_channel_removed.tcl SPARE_PLAN=$(FLOW_DIR)/place.spares SPARE_SYNTH=$(FLOW_DIR)/synth.v \
-	   FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_OUTPUT=$(FLOW_DIR)/spares_case SDC_FILE=$(FUNC_SDC) \
-	   $(PNR_CHECK) scripts/check_spares.tcl > $(FLOW_DIR)/spares_case.out 2>&1; then \
+	@if SPARE_CHECK_DAMAGE=tests/cases/spares_channel_removed.tcl SPARE_PLAN=$(LAYOUT_DIR)/place.spares SPARE_SYNTH=$(LAYOUT_DIR)/synth.v \
+	   SPARE_PATCH=$(SPARE_PATCH) \
+	   FLOW_INPUT=$(LAYOUT_DIR)/final.odb FLOW_OUTPUT=$(LAYOUT_DIR)/spares_case SDC_FILE=$(FUNC_SDC) \
+	   $(PNR_CHECK) scripts/check_spares.tcl > $(LAYOUT_DIR)/spares_case.out 2>&1; then \
 	  echo "FAIL: the check passed the damaged layout"; exit 1; \
 	fi
-	@grep -E '^(took out|check_spares: FAIL)' $(FLOW_DIR)/spares_case.out | head -6
-	@grep -qE '^check_spares: FAIL [0-9]+ clusters in the layout' $(FLOW_DIR)/spares_case.out || \
+	@grep -E '^(took out|check_spares: FAIL)' $(LAYOUT_DIR)/spares_case.out | head -6
+	@grep -qE '^check_spares: FAIL [0-9]+ clusters in the layout' $(LAYOUT_DIR)/spares_case.out || \
 	  { echo "FAIL: the check did not find the missing clusters"; exit 1; }
-	@grep -qE '^check_spares: FAIL [0-9]+ registers within' $(FLOW_DIR)/spares_case.out || \
+	@grep -qE '^check_spares: FAIL [0-9]+ registers within' $(LAYOUT_DIR)/spares_case.out || \
 	  { echo "FAIL: the check did not find the registers out of reach"; exit 1; }
 	@echo "ok: the damaged layout failed the check on count and reach"
+	@if [ -n "$(SPARE_PATCH)" ]; then \
+	  echo "check-spares on tests/cases/spares_patch_undone.tcl, expected to fail"; \
+	  if SPARE_CHECK_DAMAGE=tests/cases/spares_patch_undone.tcl SPARE_PLAN=$(LAYOUT_DIR)/place.spares \
+	     SPARE_SYNTH=$(LAYOUT_DIR)/synth.v SPARE_PATCH=$(SPARE_PATCH) FLOW_INPUT=$(LAYOUT_DIR)/final.odb \
+	     FLOW_OUTPUT=$(LAYOUT_DIR)/spares_case SDC_FILE=$(FUNC_SDC) \
+	     $(PNR_CHECK) scripts/check_spares.tcl > $(LAYOUT_DIR)/spares_patch_case.out 2>&1; then \
+	    echo "FAIL: the check passed a layout without the patch's first edit"; exit 1; \
+	  fi; \
+	  grep -E '^(took|check_spares: FAIL)' $(LAYOUT_DIR)/spares_patch_case.out | head -4; \
+	  grep -qE '^check_spares: FAIL [0-9]+ pin edits of the patch stand in the layout, 1 not' \
+	    $(LAYOUT_DIR)/spares_patch_case.out || { echo "FAIL: the check did not find the missing edit"; exit 1; }; \
+	  echo "ok: the layout without the patch's first edit failed the check"; \
+	fi
 
 # placed netlist against the RTL
 equivalence: $(FLOW_DIR)/place.def
@@ -183,33 +220,61 @@ endef
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	$(call stream_gds,$<,$@)
 
-# metal-only patch: the edits of PATCH on the final layout of ECO_BASE, rerouted and written to ECO_DIR
-ECO_BASE ?= $(FLOW_DIR)
-ECO_DIR ?= build/eco
-PATCH ?=
+# release 1.3's layout, built from its own commit in a folder of its own, with the make settings of this call
+# left out so that none of them reaches the old build
+.PHONY: base check-base
+base: $(BASE_FLOW_DIR)/final.gds
+$(BASE_DIR)/commit: FORCE
+	@mkdir -p $(@D)
+	@echo '$(BASE_COMMIT) $(BASE_THREADS)' | cmp -s - $@ || echo '$(BASE_COMMIT) $(BASE_THREADS)' > $@
+$(BASE_FLOW_DIR)/final.gds: $(BASE_DIR)/commit
+	rm -rf $(BASE_DIR)/source && mkdir -p $(BASE_DIR)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	cd $(BASE_DIR)/source && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory finish \
+	  THREADS=$(BASE_THREADS) > ../build.log 2>&1 || { tail -30 ../build.log; exit 1; }
+	@test -s $@ || { echo "base: no GDS was written"; exit 1; }
+
+# the rebuilt base must equal release 1.3's GDS
+check-base: $(BASE_FLOW_DIR)/final.gds
+	@expected=$$(awk '{ print $$1 }' $(BASE_GDS_SHA256)); \
+	built=$$(sha256sum $(BASE_FLOW_DIR)/final.gds | awk '{ print $$1 }'); \
+	echo "check-base: release 1.3 GDS  $$expected"; \
+	echo "check-base: rebuilt base GDS $$built"; \
+	if [ -n "$$expected" ] && [ "$$built" = "$$expected" ]; then echo "check-base: PASS, the base equals release 1.3"; \
+	else echo "check-base: FAIL, the rebuilt base differs from release 1.3"; exit 1; fi
+
+# metal-only patch: the edits of PATCH on the final layout of ECO_BASE, rerouted and written to ECO_DIR, with
+# ECO_SYNTH as the netlist that the patched layout implements
 .PHONY: eco-patch eco-trial eco-patch-selftest
 eco-patch: $(ECO_DIR)/final.gds
-$(ECO_DIR)/final.inputs: FORCE
+$(ECO_DIR)/final.inputs: $(ECO_BASE)/final.gds $(ECO_SYNTH) FORCE
 	@test -f "$(PATCH)" || { echo "eco-patch: no patch file '$(PATCH)'"; exit 1; }
 	@test -f $(ECO_BASE)/final.odb || { echo "eco-patch: no base layout $(ECO_BASE)/final.odb"; exit 1; }
-	$(call content_stamp,$(ECO_BASE)/final.odb $(PATCH) flow/patch.tcl $(TIMING_SCRIPTS) $(FUNC_SDC) tools/tools.mk,$(THREADS))
+	$(call content_stamp,$(ECO_BASE)/final.odb $(ECO_SYNTH) $(PATCH) flow/patch.tcl $(TIMING_SCRIPTS) $(FUNC_SDC) tools/tools.mk,$(THREADS) $(ECO_HELD_LAYERS))
 $(ECO_DIR)/final.def: $(ECO_DIR)/final.inputs
-	cp $(ECO_BASE)/synth.v $(ECO_DIR)/synth.v
-	PATCH_FILE=$(PATCH) $(call layout_step,flow/patch.tcl,$(ECO_BASE)/final.odb,$(ECO_DIR)/final)
+	cp $(ECO_SYNTH) $(ECO_DIR)/synth.v
+	cp $(ECO_BASE)/place.spares $(ECO_DIR)/place.spares
+	cp $(PATCH) $(ECO_DIR)/patch.txt
+	PATCH_FILE=$(PATCH) PATCH_HELD_LAYERS="$(ECO_HELD_LAYERS)" $(call layout_step,flow/patch.tcl,$(ECO_BASE)/final.odb,$(ECO_DIR)/final)
 	@grep -E '^patch:' $(ECO_DIR)/final.log
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
 	$(call stream_gds,$<,$@)
+
+# what the patch must change: the points at which the base's synthesized netlist and that of the current RTL differ
+.PHONY: eco-diff
+eco-diff: $(ECO_BASE)/final.gds $(FLOW_DIR)/synth.v
+	$(call diff_cones,$(ECO_BASE)/synth.v,$(FLOW_DIR)/synth.v,build/eco_diff)
 
 # trial of the patch stage on a patch that changes no function: a spare buffer put into one net, judged by the
 # sign-off command's frozen check against the base layout in a scratch copy of this checkout
 ECO_TRIAL_DIR := build/eco_trial
 ECO_TRIAL_PATCH := tests/cases/eco_trial_buffer.patch
-eco-trial: $(FLOW_DIR)/final.gds
-	$(MAKE) --no-print-directory eco-patch ECO_DIR=$(ECO_TRIAL_DIR)/layout PATCH=$(ECO_TRIAL_PATCH)
+eco-trial: $(ECO_BASE)/final.gds
+	$(MAKE) --no-print-directory eco-patch ECO_DIR=$(ECO_TRIAL_DIR)/layout PATCH=$(ECO_TRIAL_PATCH) ECO_SYNTH=$(ECO_BASE)/synth.v
 	rm -rf $(ECO_TRIAL_DIR)/scratch && mkdir -p $(ECO_TRIAL_DIR)/scratch
 	git archive HEAD | tar -x -C $(ECO_TRIAL_DIR)/scratch
 	ln -s $(abspath $(ECO_TRIAL_DIR)) $(ECO_TRIAL_DIR)/scratch/build
-	cp $(FLOW_DIR)/final.def $(ECO_TRIAL_DIR)/base.def
+	cp $(ECO_BASE)/final.def $(ECO_TRIAL_DIR)/base.def
 	printf '\n[frozen]\nstart = "build/base.def"\nkeep = ["base_layers", "ports", "pins", "pin_order", "outline"]\n' \
 	  >> $(ECO_TRIAL_DIR)/scratch/signoff/$(TOP).toml
 	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP).toml --only frozen,equiv,slack --out build/frozen -v \
@@ -217,9 +282,9 @@ eco-trial: $(FLOW_DIR)/final.gds
 	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base.def $(ECO_TRIAL_DIR)/layout/final.def
 
 # the patch stage must refuse a patch that leaves a spare input open
-eco-patch-selftest: $(FLOW_DIR)/final.gds
+eco-patch-selftest: $(ECO_BASE)/final.gds
 	@echo "eco-patch on tests/cases/eco_open_input.patch, expected to fail"
-	@if PATCH_FILE=tests/cases/eco_open_input.patch FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_OUTPUT=$(ECO_TRIAL_DIR)/open_case \
+	@if PATCH_FILE=tests/cases/eco_open_input.patch FLOW_INPUT=$(ECO_BASE)/final.odb FLOW_OUTPUT=$(ECO_TRIAL_DIR)/open_case \
 	   SDC_FILE=$(FUNC_SDC) $(PNR_CHECK) flow/patch.tcl > $(ECO_TRIAL_DIR)/open_case.out 2>&1; then \
 	  echo "FAIL: the patch stage took the patch"; exit 1; \
 	fi
@@ -229,49 +294,52 @@ eco-patch-selftest: $(FLOW_DIR)/final.gds
 
 # clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
 CLOCK_INSERTION_LIMIT ?= 2.65
-clock-report: $(FLOW_DIR)/final.def
-	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SPEF=$(FLOW_DIR)/final_slow.spef \
-	  $(call layout_step,scripts/clock_report.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/clock_report)
-	@cat $(FLOW_DIR)/clock_report.txt
-	@grep -E '^clock_report:' $(FLOW_DIR)/clock_report.log
+clock-report: $(LAYOUT_DIR)/final.def
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+	  $(call layout_step,scripts/clock_report.tcl,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/clock_report)
+	@cat $(LAYOUT_DIR)/clock_report.txt
+	@grep -E '^clock_report:' $(LAYOUT_DIR)/clock_report.log
 
 # the report must fail on a limit that the trees miss, on a limit that is no time and without parasitics
-clock-report-test: $(FLOW_DIR)/final.def
-	@for case in "1.0 $(FLOW_DIR)/final_slow.spef" "none $(FLOW_DIR)/final_slow.spef" "2.7 $(FLOW_DIR)/missing.spef"; do \
+clock-report-test: $(LAYOUT_DIR)/final.def
+	@for case in "1.0 $(LAYOUT_DIR)/final_slow.spef" "none $(LAYOUT_DIR)/final_slow.spef" "2.7 $(LAYOUT_DIR)/missing.spef"; do \
 	  set -- $$case; \
 	  echo "clock-report with limit $$1 and parasitics $$2, expected to fail"; \
-	  if CLOCK_INSERTION_LIMIT=$$1 CLOCK_REPORT_SPEF=$$2 FLOW_INPUT=$(FLOW_DIR)/final.odb FLOW_OUTPUT=$(FLOW_DIR)/clock_case \
-	     SDC_FILE=$(FUNC_SDC) $(PNR_CHECK) scripts/clock_report.tcl > $(FLOW_DIR)/clock_case.out 2>&1; then \
+	  if CLOCK_INSERTION_LIMIT=$$1 CLOCK_REPORT_SPEF=$$2 FLOW_INPUT=$(LAYOUT_DIR)/final.odb FLOW_OUTPUT=$(LAYOUT_DIR)/clock_case \
+	     SDC_FILE=$(FUNC_SDC) $(PNR_CHECK) scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_case.out 2>&1; then \
 	    echo "FAIL: the report passed"; exit 1; \
 	  fi; \
-	  grep -E 'clock_report: (FAIL|no parasitics|the insertion limit)' $(FLOW_DIR)/clock_case.out | head -3; \
-	  grep -qE 'clock_report: (FAIL|no parasitics|the insertion limit)' $(FLOW_DIR)/clock_case.out || \
+	  grep -E 'clock_report: (FAIL|no parasitics|the insertion limit)' $(LAYOUT_DIR)/clock_case.out | head -3; \
+	  grep -qE 'clock_report: (FAIL|no parasitics|the insertion limit)' $(LAYOUT_DIR)/clock_case.out || \
 	    { echo "FAIL: the report stopped without its message"; exit 1; }; \
 	  echo "ok: the report failed"; \
 	done
 
 # layout picture for the README
 picture: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+doc/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUTPUT=$@ PICTURE_WIDTH=800 \
-	  openroad -exit -no_splash -log $(FLOW_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	  openroad -exit -no_splash -log $(LAYOUT_DIR)/picture.log flow/picture.tcl > /dev/null 2>&1 || \
+	  { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
-# the whole sign-off: rebuild to GDS, run the sign-off command and the project's own checks, and go on past
-# a failure so that every result is known
+# the whole sign-off: rebuild the base and check it against release 1.3, patch it, run the sign-off command and
+# the project's own checks on the patched layout, and go on past a failure so that every result is known
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; passed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; \
 	  if "$$@"; then passed="$$passed $$name"; else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
-	step layout $(MAKE) --no-print-directory finish; \
-	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(FLOW_DIR) -D design_json=$(DESIGN_JSON); \
-	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v; \
-	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v; \
+	step base $(MAKE) --no-print-directory check-base; \
+	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
+	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(LAYOUT_DIR) \
+	  -D base_dir=$(ECO_BASE) -D design_json=$(DESIGN_JSON); \
+	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
+	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step clock-report $(MAKE) --no-print-directory clock-report; \
-	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step gating-slack $(MAKE) --no-print-directory gating-slack SIGNOFF_OUT=$(SIGNOFF_OUT); \
+	step check-floorplan $(MAKE) --no-print-directory check-floorplan-placed; \
 	step check-spares $(MAKE) --no-print-directory check-spares check-spares-selftest; \
 	step check-tm2 $(MAKE) --no-print-directory check-tm2; \
 	step power-ratio $(MAKE) --no-print-directory power-ratio; \
@@ -286,12 +354,13 @@ signoff:
 	test -z "$$failed"
 
 # sign-off's power sources: the crossings of the block's top straps with the chip's grid
-power-sources: $(FLOW_DIR)/final.def
-	POWER_TOML=signoff/$(TOP).toml $(call layout_step,flow/power_sources.tcl,$(FLOW_DIR)/final.odb,$(FLOW_DIR)/power_sources)
+power-sources: $(LAYOUT_DIR)/final.def
+	POWER_TOML=signoff/$(TOP).toml $(call layout_step,flow/power_sources.tcl,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/power_sources)
 
 # release: the whole sign-off and the views from this checkout, then the sign-off command's release bars
 RELEASE_OUT ?= build/signoff/release
 release:
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory views
-	signoff run signoff/$(TOP).toml --release --out $(RELEASE_OUT) -D flow_dir=$(FLOW_DIR) -D design_json=$(DESIGN_JSON)
+	signoff run signoff/$(TOP).toml --release --out $(RELEASE_OUT) -D flow_dir=$(LAYOUT_DIR) -D base_dir=$(ECO_BASE) \
+	  -D design_json=$(DESIGN_JSON)

@@ -4,6 +4,7 @@ PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= /opt/eda/bin/python3
 CHECKS_DIR := build/checks
 CHECKS_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
+CHECKS_LAYOUT_DIR := $(or $(LAYOUT_DIR),$(CHECKS_FLOW_DIR))
 CHECKS_KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
@@ -75,7 +76,7 @@ scan-shift-selftest:
 	@echo "scan-shift-selftest: passed, the cut chain failed in the netlist and in the simulation"
 
 # TopMetal2
-TM2_GDS ?= $(CHECKS_FLOW_DIR)/final.gds
+TM2_GDS ?= $(CHECKS_LAYOUT_DIR)/final.gds
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(TM2_GDS)
@@ -109,7 +110,7 @@ GATING_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 gating-slack:
 	@mkdir -p $(CHECKS_DIR)
 	GATING_LIBERTY="$(GATING_PLATFORM)/lib/sg13g2_stdcell_$(GATING_CORNER_LIB).lib $(foreach m,$(CHECKS_MACROS),$(GATING_PLATFORM)/lib/$(m)_$(GATING_CORNER_LIB).lib)" \
-	GATING_NETLIST=$(CHECKS_FLOW_DIR)/final.v GATING_TOP=enid_che GATING_SDC=constraints/func.sdc \
+	GATING_NETLIST=$(CHECKS_LAYOUT_DIR)/final.v GATING_TOP=enid_che GATING_SDC=constraints/func.sdc \
 	GATING_SPEF=$(or $(SIGNOFF_OUT),build/signoff/enid_che)/parasitics/$(GATING_CORNER_LIB).spef GATING_CELL=sg13g2_slgcp_1 \
 	  sta -exit -no_splash scripts/gating_slack.tcl > $(CHECKS_DIR)/gating_slack.log 2>&1 || \
 	  { grep -E 'gating_slack|Error' $(CHECKS_DIR)/gating_slack.log | tail -5; exit 1; }

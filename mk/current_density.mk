@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 CURRENT_DIR := build/current
-CURRENT_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
+CURRENT_FLOW_DIR := $(or $(LAYOUT_DIR),$(FLOW_DIR),build/flow)
 CURRENT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CURRENT_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 

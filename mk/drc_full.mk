@@ -8,13 +8,13 @@ DRC_FULL_DIR := build/drc_full
 DRC_FULL_THREADS ?= 4
 
 .PHONY: drc-full
-drc-full: $(FLOW_DIR)/final.gds
+drc-full: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(DRC_FULL_DIR)/config
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(DRC_FULL_DIR)/config/$(TOP).toml
 	@grep -q '^extra_rules = true$$' $(DRC_FULL_DIR)/config/$(TOP).toml || \
 	  { echo "drc-full: the configuration has no 'extra_rules = false' line to turn on"; exit 1; }
-	sha256sum $(FLOW_DIR)/final.gds > $(DRC_FULL_DIR)/gds.sha256
+	sha256sum $(LAYOUT_DIR)/final.gds > $(DRC_FULL_DIR)/gds.sha256
 	signoff run $(DRC_FULL_DIR)/config/$(TOP).toml --only drc --out $(DRC_FULL_DIR)/out -j $(DRC_FULL_THREADS) \
-	  -D flow_dir=$(FLOW_DIR) -D design_json=$(DESIGN_JSON) 2>&1 | tee $(DRC_FULL_DIR)/drc_full.log
+	  -D flow_dir=$(LAYOUT_DIR) -D design_json=$(DESIGN_JSON) 2>&1 | tee $(DRC_FULL_DIR)/drc_full.log
 	@tail -1 $(DRC_FULL_DIR)/drc_full.log | grep -q 'SIGNOFF PARTIAL' && \
 	  ! grep -q '^ *fail' $(DRC_FULL_DIR)/drc_full.log

@@ -3,7 +3,7 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 POWER_DIR := build/power
-POWER_FLOW_DIR := $(or $(FLOW_DIR),build/flow)
+POWER_FLOW_DIR := $(or $(LAYOUT_DIR),$(FLOW_DIR),build/flow)
 POWER_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 POWER_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 POWER_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -10,16 +10,16 @@ VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(view_libra
 .PHONY: views check-views check-views-timing check-views-selftest
 
 # The views take the final layout as it stands. They list no file that make knows how to build, so that a
-# changed flow script never starts the layout again from here: make finish does that.
-VIEW_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_slow.spef \
-  $(FLOW_DIR)/final_fast.spef
+# changed flow script never starts the layout again from here: make finish or make eco-patch does that.
+VIEW_LAYOUT := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final_slow.spef \
+  $(LAYOUT_DIR)/final_fast.spef
 
 views: $(VIEW_LIBERTY)
-	@for file in $(VIEW_LAYOUT); do test -s $$file || { echo "views: $$file is missing, make finish first"; exit 1; }; done
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(FLOW_DIR)/final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef
-	cp $(FLOW_DIR)/final_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef
+	@for file in $(VIEW_LAYOUT); do test -s $$file || { echo "views: $$file is missing, build the layout first"; exit 1; }; done
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(LAYOUT_DIR)/final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef
+	cp $(LAYOUT_DIR)/final_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef
 	cp constraints/func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 	@ls -l $(VIEWS_DIR)
@@ -33,12 +33,12 @@ $(VIEWS_DIR)/timing_model.sdc: $(FUNC_SDC)
 
 # one timing view a corner, each in a session of its own, the abstract beside the slow one
 view_corner = $(firstword $(subst _, ,$*))
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/timing_model.sdc flow/views.tcl flow/settings.tcl $(FLOW_DIR)/final.odb \
-  $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/timing_model.sdc flow/views.tcl flow/settings.tcl $(LAYOUT_DIR)/final.odb \
+  $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_DIR)/final_fast.spef
 	@rm -f $@
-	VIEW_CORNER=$(view_corner) VIEW_LIBRARY=$* VIEW_SDC=$< VIEW_SPEF=$(FLOW_DIR)/final_$(view_corner).spef \
+	VIEW_CORNER=$(view_corner) VIEW_LIBRARY=$* VIEW_SDC=$< VIEW_SPEF=$(LAYOUT_DIR)/final_$(view_corner).spef \
 	  $(if $(filter slow,$(view_corner)),VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef) \
-	  $(call layout_step,flow/views.tcl,$(FLOW_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_$*)
+	  $(call layout_step,flow/views.tcl,$(LAYOUT_DIR)/final.odb,$(VIEWS_DIR)/$(TOP)_$*)
 	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 
 # both parts run to their end; a missing layout part fails, since the abstract and the GDS would go unchecked

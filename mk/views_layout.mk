@@ -3,7 +3,7 @@
 VIEWS_LAYOUT_DIR := build/views_layout
 VIEWS_LAYOUT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
 VIEWS_LAYOUT_GDS ?= $(VIEWS_DIR)/$(TOP).gds
-VIEWS_LAYOUT_DEF ?= $(FLOW_DIR)/final.def
+VIEWS_LAYOUT_DEF ?= $(LAYOUT_DIR)/final.def
 
 .PHONY: check-views-layout check-views-layout-selftest
 
