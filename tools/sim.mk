@@ -20,3 +20,7 @@ four_state_sim = poppy sim --top $(1) $(SIM_FOUR_STATE_OPTIONS) $(addprefix -D,$
 # unit test run of testbench $(1) on sources $(2), log $(3), stopped after $(4) seconds
 unit_sim = timeout $(4) poppy sim --top $(1) -nospecify -DFUNCTIONAL --threads 1 --seed $(SIM_SEED) \
   $(2) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(3) 2>&1
+
+# testbench run of tops $(1) on sources $(2) with plusargs $(3) and include folders $(4), log $(5), stopped after $(6) seconds
+bench_sim = timeout $(6) poppy sim $(foreach top,$(1),--top $(top)) -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) \
+  --seed $(SIM_SEED) $(3) $(addprefix -I,$(4)) $(2) $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(5) 2>&1
