@@ -44,3 +44,47 @@ coef-store-test-selftest:
 	  { cat $(COEF_STORE_DIR)/selftest.out; \
 	    echo "coef-store-test-selftest: FAIL, the bench stopped without its access count message"; exit 1; }
 	@echo "coef-store-test-selftest: passed, the 1.3 store failed on its access count"
+
+# Coefficient bank accesses of the workload run
+
+COEF_ACCESS_MONITOR := tests/coef_store/coef_access_count.sv
+COEF_ACCESS_BENCH := tb/enid_che_tb_pkg.sv tb/enid_che_tb.sv
+COEF_ACCESS_TESTS := +test=workload
+COEF_ACCESS_BASE_DIR := $(COEF_STORE_DIR)/rtl_1_3
+COEF_ACCESS_TIME_LIMIT := 900
+
+.PHONY: coef-access-count
+
+# run the workload with the monitor as run $(1) on sources $(2) with include folders $(3); it passes on exit status 0,
+# BENCH PASS and every summary line
+coef_access_log = $(COEF_STORE_DIR)/access_$(1).log
+coef_access_run = ( echo "coef-access-count: workload on the $(1) RTL, $(words $(2)) files from $(firstword $(2))"; \
+  test -n "$(strip $(2))" || { echo "coef-access-count: FAIL, the $(1) run has no sources"; exit 1; }; \
+  for file in $(COEF_ACCESS_BENCH) $(COEF_ACCESS_MONITOR) $(2); do \
+    test -f $$file || { echo "coef-access-count: FAIL, $$file is missing"; exit 1; }; \
+  done; \
+  $(call bench_sim,enid_che_tb coef_access_count,$(COEF_ACCESS_BENCH) $(COEF_ACCESS_MONITOR) $(2),$(COEF_ACCESS_TESTS),$(3),$(call coef_access_log,$(1)),$(COEF_ACCESS_TIME_LIMIT)); \
+  status=$$?; \
+  grep -E '^(BENCH|COEF ACCESS)' $(call coef_access_log,$(1)); \
+  test $$status -eq 0 || { echo "coef-access-count: FAIL, the $(1) run ended with status $$status, see $(call coef_access_log,$(1))"; exit 1; }; \
+  grep -qx 'BENCH PASS' $(call coef_access_log,$(1)) || \
+    { echo "coef-access-count: FAIL, the $(1) run did not pass the testbench, see $(call coef_access_log,$(1))"; exit 1; }; \
+  for summary in 'bank 0' 'bank 1' 'total'; do \
+    grep -q "^COEF ACCESS $$summary: " $(call coef_access_log,$(1)) || \
+      { echo "coef-access-count: FAIL, the $(1) run printed no $$summary summary"; exit 1; }; \
+  done )
+
+# Each summary item becomes a row, with one column for each log.
+coef_access_table = awk 'FNR == 1 { run++ } \
+  /^COEF ACCESS / { sub(/^COEF ACCESS /, ""); items = split($$0, part, /: |, /); \
+    for (i = 2; i <= items; i++) { value = part[i]; sub(/ .*/, "", value); name = part[i]; sub(/^[^ ]* /, "", name); \
+      key = part[1] " " name; if (!(key in known)) { known[key] = 1; order[++rows] = key } figure[key, run] = value } } \
+  END { printf "%-32s %14s %14s\n", "workload run", "release 1.3", "current RTL"; \
+    for (row = 1; row <= rows; row++) printf "%-32s %14s %14s\n", order[row], figure[order[row], 1], figure[order[row], 2] }' $(1)
+
+coef-access-count:
+	@rm -rf $(COEF_ACCESS_BASE_DIR) && mkdir -p $(COEF_ACCESS_BASE_DIR)
+	@git archive $(COEF_STORE_BASE) rtl | tar -x -C $(COEF_ACCESS_BASE_DIR)
+	@$(call coef_access_run,1_3,$(addprefix $(COEF_ACCESS_BASE_DIR)/,$(RTL_FILES)),$(COEF_ACCESS_BASE_DIR)/rtl)
+	@$(call coef_access_run,current,$(RTL_FILES),$(RTL_INCLUDES))
+	@$(call coef_access_table,$(call coef_access_log,1_3) $(call coef_access_log,current))
