@@ -260,6 +260,11 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/final.inputs
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
 	$(call stream_gds,$<,$@)
 
+# the nets and layers that the patch changed against the base: the masks to order
+.PHONY: eco-masks
+eco-masks: $(LAYOUT_DIR)/final.def
+	python3 scripts/mask_diff.py $(ECO_BASE)/final.def $(LAYOUT_DIR)/final.def | tee $(LAYOUT_DIR)/masks.txt
+
 # what the patch must change: the points at which the base's synthesized netlist and that of the current RTL differ
 .PHONY: eco-diff
 eco-diff: $(ECO_BASE)/final.gds $(FLOW_DIR)/synth.v
@@ -333,6 +338,7 @@ signoff:
 	  if "$$@"; then passed="$$passed $$name"; else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
 	step base $(MAKE) --no-print-directory check-base; \
 	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
+	step masks $(MAKE) --no-print-directory eco-masks; \
 	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(LAYOUT_DIR) \
 	  -D base_dir=$(ECO_BASE) -D design_json=$(DESIGN_JSON); \
 	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \

@@ -36,10 +36,26 @@ def read_nets(path):
     return nets, layers_seen
 
 
+def wire_length(segments):
+    """Length in DEF units of the wire paths among a net's segments; vias and patches count nothing."""
+    total = 0
+    for _, segment in segments:
+        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment.split(" RECT ")[0])
+        previous = None
+        for x_text, y_text in points:
+            x = previous[0] if x_text == "*" and previous else int(x_text)
+            y = previous[1] if y_text == "*" and previous else int(y_text)
+            if previous:
+                total += abs(x - previous[0]) + abs(y - previous[1])
+            previous = (x, y)
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="routed DEF of the base layout")
     parser.add_argument("patched", help="routed DEF after the patch")
+    parser.add_argument("--units", type=int, default=1000, help="DEF units per micrometre")
     args = parser.parse_args()
 
     print(f"mask_diff: reading {args.base}")
@@ -64,9 +80,17 @@ def main():
                 changed_layers.setdefault(via, set()).add(name)
 
     print(f"mask_diff: {len(changed_nets)} nets differ")
+    units = args.units
+    before_total = after_total = 0
     for name in changed_nets:
         layers = sorted({layer for layer, _ in base.get(name, set()) ^ patched.get(name, set())})
-        print(f"mask_diff: net {name.split(':', 1)[1]} on {', '.join(layers)}")
+        before = wire_length(base.get(name, set()))
+        after = wire_length(patched.get(name, set()))
+        before_total += before
+        after_total += after
+        print(f"mask_diff: net {name.split(':', 1)[1]} on {', '.join(layers)}, wire {before / units:.1f} um before,"
+              f" {after / units:.1f} um after")
+    print(f"mask_diff: wire of the changed nets {before_total / units:.1f} um before, {after_total / units:.1f} um after")
     vias = {layer for layer in changed_layers if re.match(r"(Top)?Via\d", layer)}
     for layer in sorted(base_layers | patched_layers | vias):
         state = f"{len(changed_layers[layer])} nets" if layer in changed_layers else "unchanged"
