@@ -173,7 +173,7 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - serious
      - The stage stops on a setup or hold miss. The frozen check counts every rerouted net, and
        ``scripts/mask_diff.py`` lists the nets and layers that changed.
-     - ``make eco-trial``: six nets rerouted, three of them neighbours, no clock net, slack passed.
+     - ``make eco-trial``: four nets rerouted, one of them a neighbour, no clock net, slack passed.
    * - P3
      - Moving a cluster gate's clock input onto the other clock port would mix the two clocks on one
        chain, and a leaf of the right port is not always the right gated clock. Twelve gates hang on
