@@ -9,6 +9,9 @@ COEF_STORE_TIME_LIMIT := 120
 COEF_STORE_BASE := 566e7a7
 COEF_STORE_BASE_RTL := $(COEF_STORE_DIR)/enid_coef_store_1_3.sv
 
+# the store with access_sent held at 0, the mutant that the testbench cannot see at the ports
+COEF_STORE_SENT_LOW := $(COEF_STORE_DIR)/enid_coef_store_sent_low.sv
+
 .PHONY: coef-store-test coef-store-test-selftest
 
 # run the bench on store $(1) into log $(2); it passes on exit status 0 and a last line COEF STORE PASS
@@ -43,7 +46,20 @@ coef-store-test-selftest:
 	@grep -qE '^COEF STORE FAIL: [1-9][0-9]* of [0-9]+ requests with a wrong access count' $(COEF_STORE_DIR)/test_1_3.log || \
 	  { cat $(COEF_STORE_DIR)/selftest.out; \
 	    echo "coef-store-test-selftest: FAIL, the bench stopped without its access count message"; exit 1; }
-	@echo "coef-store-test-selftest: passed, the 1.3 store failed on its access count"
+	@echo "coef-store-test-selftest: the 1.3 store failed on its access count, as it must"
+	@sed -e 's/access_sent <= acc_req & (access_sent | access_issue);/access_sent <= 1'"'"'b0;/' \
+	  $(COEF_STORE_RTL) > $(COEF_STORE_SENT_LOW)
+	@! cmp -s $(COEF_STORE_RTL) $(COEF_STORE_SENT_LOW) || \
+	  { echo "coef-store-test-selftest: FAIL, no access_sent assignment to hold at 0 in $(COEF_STORE_RTL)"; exit 1; }
+	@echo "coef-store-test-selftest: bench on the store with access_sent held at 0, expected to fail"
+	@if $(call coef_store_run,$(COEF_STORE_SENT_LOW),$(COEF_STORE_DIR)/test_sent_low.log) > $(COEF_STORE_DIR)/selftest_sent_low.out; then \
+	  cat $(COEF_STORE_DIR)/selftest_sent_low.out; echo "coef-store-test-selftest: FAIL, the store with access_sent held at 0 passed"; exit 1; \
+	fi
+	@tail -n 1 $(COEF_STORE_DIR)/test_sent_low.log
+	@grep -qE '^COEF STORE FAIL: [1-9][0-9]* of [0-9]+ requests with a wrong access count' $(COEF_STORE_DIR)/test_sent_low.log || \
+	  { cat $(COEF_STORE_DIR)/selftest_sent_low.out; \
+	    echo "coef-store-test-selftest: FAIL, the bench stopped without its access count message"; exit 1; }
+	@echo "coef-store-test-selftest: passed, the 1.3 store and the store with access_sent held at 0 failed on their access count"
 
 # Coefficient bank accesses of the workload run
 
