@@ -270,8 +270,8 @@ eco-masks: $(LAYOUT_DIR)/final.def
 eco-diff: $(ECO_BASE)/final.gds $(FLOW_DIR)/synth.v
 	$(call diff_cones,$(ECO_BASE)/synth.v,$(FLOW_DIR)/synth.v,build/eco_diff)
 
-# trial of the patch stage on a patch that changes no function: a spare buffer put into one net, judged by the
-# sign-off command's frozen check against the base layout in a scratch copy of this checkout
+# trial of the patch stage on a patch that changes no function: a spare buffer put into one net of the base,
+# judged by the sign-off command's frozen check against the base layout in a scratch copy of this checkout
 ECO_TRIAL_DIR := build/eco_trial
 ECO_TRIAL_PATCH := tests/cases/eco_trial_buffer.patch
 eco-trial: $(ECO_BASE)/final.gds
@@ -279,12 +279,10 @@ eco-trial: $(ECO_BASE)/final.gds
 	rm -rf $(ECO_TRIAL_DIR)/scratch && mkdir -p $(ECO_TRIAL_DIR)/scratch
 	git archive HEAD | tar -x -C $(ECO_TRIAL_DIR)/scratch
 	ln -s $(abspath $(ECO_TRIAL_DIR)) $(ECO_TRIAL_DIR)/scratch/build
-	cp $(ECO_BASE)/final.def $(ECO_TRIAL_DIR)/base.def
-	printf '\n[frozen]\nstart = "build/base.def"\nkeep = ["base_layers", "ports", "pins", "pin_order", "outline"]\n' \
-	  >> $(ECO_TRIAL_DIR)/scratch/signoff/$(TOP).toml
+	mkdir -p $(ECO_TRIAL_DIR)/base && cp $(ECO_BASE)/final.def $(ECO_TRIAL_DIR)/base/final.def
 	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP).toml --only frozen,equiv,slack --out build/frozen -v \
-	  -D flow_dir=build/layout -D design_json=$(DESIGN_JSON)
-	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base.def $(ECO_TRIAL_DIR)/layout/final.def
+	  -D flow_dir=build/layout -D base_dir=build/base -D design_json=$(DESIGN_JSON)
+	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base/final.def $(ECO_TRIAL_DIR)/layout/final.def
 
 # the patch stage must refuse a patch that leaves a spare input open
 eco-patch-selftest: $(ECO_BASE)/final.gds
