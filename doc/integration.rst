@@ -215,21 +215,34 @@ are cleared in a reset, shift on the chain of their clock and take no functional
   reset onto the cluster's tie-high net, or onto a load enable, and the flip-flop's data input onto
   the new logic. The clock tree stage records in its log which leaf each gate hangs on.
   The flip-flop stays on its scan chain.
-* A register of another gated clock of the same clock port: also move the gate's clock input onto a
-  leaf net of that clock near the cluster that drives fewer than eight sinks, so that no driver goes
-  over the library's fanout limit. A register of the other clock port must come from a cluster of
-  that port, since no chain mixes the two clocks.
+* A register of another gated clock of the same clock port: move the flip-flop's clock input, or
+  the gate's, onto a leaf net of that clock near the cluster that drives fewer than eight sinks, so
+  that no driver goes over the library's fanout limit. Moving the flip-flop's own pin leaves the
+  gate's long enable and clock nets alone, which keeps the patch to fewer nets and layers. A register
+  of the other clock port must come from a cluster of that port, since no chain mixes the two
+  clocks.
+* A net that the patch loads must stay within the fanout limit of eight too, which the sign-off
+  command's electrical check holds. Take a copy of a signal from a driver with room, such as the
+  buffer or inverter ahead of a full one.
 
 Write the edits as a patch file of ``net NAME``, ``connect INSTANCE PIN NET`` and ``disconnect
 INSTANCE PIN`` lines, with instance and net names as the final database gives them, and run ``make
 eco-patch ECO_BASE=FOLDER PATCH=FILE ECO_DIR=FOLDER``. The stage routes again only the nets that
-gained or lost a pin, cures antennas by metal bridges alone, and stops if a cell of the base moved or
-changed, a touched net lacks its one driver or its load, an edited cell has an open input, the router
-leaves a violation or the result misses setup or hold. Sign the result off with a ``[frozen]`` table
-that keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` and names the metal
-and via layers that the patch may change, and with ``files.synth`` the synthesized new RTL, so that
-the equivalence checks prove the patched netlist against it. ``make eco-trial`` runs the stage on a
-patch that changes no function and the frozen check on its result (record "Spare cells").
+gained or lost a pin, keeps new wiring off the layers in ``ECO_HELD_LAYERS`` (Metal5 and TopMetal1),
+cures antennas by metal bridges alone, and stops if a cell of the base moved or changed, a touched
+net lacks its one driver or its load, an edited cell has an open input, the router leaves a
+violation or the result misses setup or hold. ``make eco-masks`` lists the nets and layers that
+changed, which are the masks to order. Sign the result off with a ``[frozen]`` table that keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` and whose ``layers`` names the
+layers that must stay unchanged, and with ``files.synth`` the synthesized new RTL, so that the
+equivalence checks prove the patched netlist against it. ``make eco-diff`` lists the points at which
+the new RTL's netlist differs from the base's, which is where the patch must act. ``make eco-trial``
+runs the stage on a patch that changes no function and the frozen check on its result (record "Spare
+cells").
+
+Release 1.3.1 is built this way: ``make check-base`` builds release 1.3 from its commit and
+compares its GDS with the 1.3 release's, and ``make eco-patch`` with its defaults applies
+``eco/coef_access_once.patch`` to it (record "Metal-only ECO").
 
 Low power use
 -------------

@@ -12,7 +12,10 @@ and 5). This release is built with ``N`` = 3, so ``W`` is 22 and ``ID`` reads 0x
 counts in this document are core (``clk``) cycles unless they name ``axi_clk``.
 
 Release 1.2 added clock gates inside the block and changed nothing that this document describes.
-Every port's cycle behaviour, every register and the reset timing are as in release 1.1.
+Every port's cycle behaviour, every register and the reset timing are as in release 1.1. Releases
+1.3 and 1.3.1 change nothing at the ports either: 1.3 added spare cells, and 1.3.1 issues each AXI
+coefficient access to its memory bank once instead of up to five times, with the AXI response in the
+same cycle as before and the estimate reads unchanged.
 
 Ports
 -----

@@ -165,7 +165,10 @@ Coefficient pool
 The coefficient memory holds 1,024 words. Filter ``f`` takes words ``f * W`` to
 ``f * W + W - 1``, and word ``j`` of every filter lies in bank ``j mod 2``. While estimates run,
 each bank is read every other cycle, so an AXI access waits at most one core cycle and never stalls
-the array. The low half of a word written over AXI waits in a staging register, and the high-half
+the array. Each AXI coefficient access is issued to its bank exactly once, in the first cycle of its
+request in which no estimate read uses that bank, and is answered with exactly one ``acc_done``, 4
+cycles later. The store marks the access as sent until the clock bridge lowers ``acc_req`` (release
+1.3 issued it again in every cycle of the request, up to five times). The low half of a word written over AXI waits in a staging register, and the high-half
 write stores the whole word at once, so an estimate sees either the old or the new word.
 
 A stream's lattice has ``x * y`` positions, four spread classes and two edge cases. Filters are a
@@ -298,7 +301,11 @@ own gated registers. A count restarts at every input and holds the enable for a 
 inputs fall, so that the unit's pipeline drains: ``PILOT_LINGER`` (``ROT_LATENCY`` + 3 = 8
 cycles), ``HISTORY_LINGER`` (``HISTORY_LATENCY`` + 1 = 5 cycles, used by the coefficient store as
 well) and ``MAC_LINGER`` (``MAC_LATENCY`` + 1 = 5 cycles). The output stage and the scheduler
-report their activity from a register (``busy`` and ``active``) instead. A gate is held open
+report their activity from a register (``busy`` and ``active``) instead. The coefficient store
+needs its gate to pass one edge after ``acc_req`` falls, which clears the access's sent mark before
+the next request, and at least 3 cycles of linger for its estimate reads to reach ``coef_word``.
+``HISTORY_LINGER`` gives it 5. A change of the enable of ``u_gate_coef`` must run ``make
+prove-coef-access`` again. A gate is held open
 during a reset exactly where the registers behind it take that reset. Since an AXI reset resets
 the core as well, it opens the core's gates too. The other gates clock only data registers, which
 take no reset.
@@ -766,6 +773,51 @@ their clock nearest them, so the chains hold 1,080 to 1,107 flip-flops on ``clk`
 ``axi_clk`` (release 1.3). While ``scan_en`` is 0, the scan inputs are ignored and may toggle, and functional mode
 times them with a 3.9 ns budget against both clocks.
 
+Metal-only patch
+----------------
+
+Release 1.3.1 is release 1.3's layout with one patch in the metal and via layers. Its base layers
+(cells, places, fill and the layers below Metal1) are those of release 1.3, which ``make
+check-base`` builds again from commit 566e7a7 and compares with that release's GDS by SHA-256
+before the patch goes on. The patch (``eco/coef_access_once.patch``) puts the coefficient store's
+register ``access_sent`` and its logic onto cluster 11, 50 um from the store's issue logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - spare
+     - cell
+     - use
+   * - ``spare_11_flop0``
+     - ``sg13g2_sdfrbpq_1``
+     - ``access_sent``, clocked from a leaf of the coefficient clock with 6 sinks, on its scan chain
+       as placed
+   * - ``spare_11_inv0``
+     - ``sg13g2_inv_1``
+     - ``access_sent`` inverted
+   * - ``spare_11_nand0``
+     - ``sg13g2_nand2_1``
+     - the pending access (``acc_req`` and not yet sent), inverted, into the issue gate
+   * - ``spare_11_mux0``
+     - ``sg13g2_mux2_1``
+     - ``acc_req`` once sent, the issue before
+   * - ``spare_11_aoi0``
+     - ``sg13g2_a21oi_1``
+     - the next state with the core reset, inverted
+   * - ``spare_11_inv1``
+     - ``sg13g2_inv_1``
+     - the next state
+
+The issue gate of release 1.3 takes the pending access from the spare NAND in place of the waiting
+flag's OR, so the flag's register and its two gates stay in place with no functional load. The
+cluster's gate and its other flip-flop keep their clock and reset. The patch changes 16 nets, two of
+them neighbours that the router moved, on Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1 and
+the vias above them are held: global routing gets no room there, and the sign-off command's frozen
+check requires them unchanged. Metal4 cannot be held in the same way, since the detailed router
+used it for three of the changed nets even with no global-routing room there, and capping its top
+layer at Metal3 took the base's upper wiring for violations.
+
 RTL freeze
 ----------
 
@@ -774,6 +826,12 @@ RTL change: every later fix was in the testbench, the constraints or the layout 
 after the freeze timed the scan inputs in functional mode, repaired hold to 0.08 ns in the ECO and
 wrote the GDS without dates. A later RTL change must cite the report, review finding or failing
 test that calls for it.
+
+Release 1.3.1 changed the RTL of the coefficient store once, so that it issues each AXI
+coefficient access to its bank exactly once. Design review row A1 calls for it: release 1.3 issued
+an access in every cycle of its request, up to five full accesses of a 512x64 bank for one word.
+No port changes its cycle behaviour. The change is made in metal on release 1.3's spare cells (see
+Metal-only patch).
 
 Release 1.3 changed no RTL: the spare cells enter the netlist in placement.
 

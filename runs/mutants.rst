@@ -301,3 +301,130 @@ scheduler proof. The equivalence checker holds inputs constant but takes no assu
 sequences, so it could not state this proof. A first try with ``abc pdr`` on a two-clock model of
 the store proof ran 35 minutes without an answer and was stopped. The store proof now runs on a
 single clock with the gates turned into enables. No RTL or testbench changed.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 replaces the waiting flag by ``access_sent``, so survivor 111 is gone and the draw
+changes around the store. In ``make signoff`` from 13:40 UTC on 2026-12-26 (commit 64f3064's RTL),
+the sign-off mutant check caught 27 of 30 general and 19 of 20 control mutants with both benches,
+and 26 of 30 and 18 of 20 with the main bench alone, which is what binds at a release (bars 26 and
+14). Coverage was 100% of lines and 99.0% of branches. The general survivors 0 and 11 are the two
+argued above (``rtl/enid_axi_slave.sv`` line 168 and ``rtl/enid_cell_input.sv`` line 162). The new
+ones are one change drawn twice:
+
+- ``access_sent`` held at 0 (survivor 19, the next value after the reset branch stuck at 0,
+  ``rtl/enid_coef_store.sv`` line 47, and survivor 101 in the control draw, the register stuck at 0,
+  line 45). The store then issues an access in every cycle of its request, as release 1.3 did, and
+  the bridge takes the first ``acc_done`` and ignores the rest, so no port changes and the
+  testbench cannot catch it.
+
+The better test for it is the store's unit test, which counts the bank accesses at the SRAM pins.
+``make coef-store-test-selftest`` builds the store with the assignment replaced by ``1'b0`` and
+requires the unit test to fail it (101 of 120 requests with a wrong access count), and CI runs it.
+The testbench and the RTL are unchanged.
+
+Store proof at 1.3.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make prove-coef-access`` replaces ``make prove-coef-waiting``. It proves the 1.3.1 store behind
+the real ``enid_axi_slave`` and ``enid_clock_bridge`` and behind the coefficient clock gate as
+``enid_che`` builds it, with every AXI, register file, status and estimate read input free and the
+SRAM replaced by a model at its pins that returns a free word on each read. The scheduler proof
+stays, since the one-cycle bound on an AXI access's wait rests on it. Run at 14:06:14 to 14:06:35
+UTC (commit 8286057):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 24 16
+
+   * - property
+     - proof
+     - result
+   * - Two coefficient reads in a row never use one bank.
+     - scheduler, PDR
+     - proved
+   * - Each high period of ``acc_req`` makes at most one access of its bank, in its first cycle in
+       which no estimate read holds that bank, with its address, write enable and data at the
+       macro's pins.
+     - store, k-induction, depth 12
+     - proved
+   * - No bank access is made without an estimate read or ``acc_req``.
+     - store
+     - proved
+   * - ``acc_done`` comes exactly 4 cycles after the issue and at no other time, at most once a
+       request and only while ``acc_req`` is high, with the bank's word in ``acc_rdata`` for a read.
+     - store
+     - proved
+   * - Every estimate read reaches its bank 2 cycles later and its word ``coef_word`` 4 cycles
+       later, and ``coef_word`` holds in every other cycle.
+     - store
+     - proved
+   * - ``acc_req`` stays high with its address and data until ``acc_done`` and is low in the next
+       cycle (the bridge's request rule, proved on its RTL).
+     - store
+     - proved
+   * - The same at a coefficient gate linger of 3 cycles.
+     - store, k-induction
+     - proved
+   * - An access after three blocked cycles, an AXI read answer, an AXI write, an estimate word and
+       a request after the linger has run out are reached.
+     - cover
+     - reached
+
+With the request rule proved, each request gets exactly one bank access and one ``acc_done``,
+however long estimate reads hold its bank, provided that the bank comes free in some cycle of the
+request. That liveness condition is not proved: a bank that estimate reads held for ever would
+leave the request waiting, which the scheduler's read order rules out.
+
+Of the three rules that the 1.3 store rested on, the 1.3.1 store needs one, in a weaker form. It no
+longer needs the scheduler's read order: the proof holds with estimate reads of one bank in any
+number of cycles in a row. It needs the coefficient clock to run on for 3 cycles after its last
+input, not 5, and the estimate path sets that minimum. The 2-cycle core reset is still assumed,
+because the bridge needs it. The assumptions are ``axi_clk`` at every other ``clk`` edge, the AXI
+reset changing only at ``axi_clk`` edges, both resets asserted at power-up, a core reset of 2 cycles
+or more, the linger of 3 cycles or more, and ``scan_en`` at 0. ``make prove-coef-access-selftest``
+(14:06:35 to 14:06:42 UTC) weakens each and runs release 1.3's store, and each case must end in a
+counterexample (cycles from power-up):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 40
+
+   * - case
+     - change
+     - cycle
+     - counterexample
+   * - ``short_linger``
+     - linger of 2 cycles
+     - 5
+     - The clock stops before an estimate word reaches ``coef_word``.
+   * - ``short_reset``
+     - one-cycle core resets
+     - 23
+     - The bridge sends a finished access again while the slave loads the next one, so
+       ``acc_addr`` changes while ``acc_req`` is high.
+   * - ``free_axi_clock``
+     - ``axi_clk`` at any ``clk`` edge
+     - 17
+     - The same resend.
+   * - ``free_axi_reset``
+     - AXI reset at any ``clk`` edge
+     - 4
+     - A power-up AXI reset that no ``axi_clk`` edge sees.
+   * - ``free_start``
+     - resets not asserted at power-up
+     - 1
+     - The store starts outside its reset state.
+   * - ``store_1_3``
+     - release 1.3's store (``git show 566e7a7``)
+     - 11
+     - A second access within one request.
+   * - ``free_gate``
+     - scheduler gate free to close while ``active``
+     - 15
+     - The scheduler's clock stops with ``coef_rd_valid`` high, so one read is seen in two cycles.
+
+Left unchecked: the liveness above, and ``scan_en`` held at 0 throughout. With the bridge's rule left
+unchecked, the store's own properties held for 40 cycles under one-cycle resets, a bounded result
+only.
