@@ -306,7 +306,7 @@ Release 1.3.1
 -------------
 
 Release 1.3.1 replaces the waiting flag by ``access_sent``, so survivor 111 is gone and the draw
-changes around the store. In ``make signoff`` from 13:40 UTC on 2026-12-26 (commit 64f3064's RTL),
+changes around the store. In ``make signoff`` from 13:42 UTC on 2026-12-26 (commit 64f3064's RTL),
 the sign-off mutant check caught 27 of 30 general and 19 of 20 control mutants with both benches,
 and 26 of 30 and 18 of 20 with the main bench alone, which is what binds at a release (bars 26 and
 14). Coverage was 100% of lines and 99.0% of branches. The general survivors 0 and 11 are the two

@@ -617,3 +617,80 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed
+   * - 13:21 to 13:23 (26th)
+     - ``make check-base``: release 1.3 rebuilt from its commit
+     - 566e7a7 in ``build/base``
+     - GDS
+     - +1.694
+     - 0
+     - +0.101
+     - 2
+     - 0
+     - 994,142
+     - Metal-only ECO; GDS equal to the 1.3 release's
+   * - 13:22 to 13:24 (26th)
+     - ``make finish``: all-layer flow of the 1.3.1 RTL
+     - 9be6e5c's RTL
+     - GDS
+     - +1.543
+     - 0
+     - +0.094
+     - 79
+     - 0
+     - 997,581
+     - Metal-only ECO; buildable, not released
+   * - 13:26 to 13:31 (26th)
+     - patch trials on the base: gate moved, flip-flop moved, held layers
+     - eco/coef_access_once.patch
+     - patch
+     - +1.694
+     - 0
+     - +0.101
+     - -
+     - 0
+     - -
+     - Metal-only ECO; Metal5 held, Metal4 not
+   * - 13:32 to 13:37 (26th)
+     - sign-off checks of the patched layout (``--only frozen,equiv,...``)
+     - 64f3064's patch, reset from ``net10725``
+     - sign-off
+     - +1.795
+     - 0
+     - +0.107
+     - -
+     - -
+     - -
+     - Metal-only ECO; electrical failed, fanout 9 at ``rebuffer10725``
+   * - 13:42 to 14:29 (26th)
+     - ``make signoff`` on the patched layout
+     - 64f3064
+     - sign-off
+     - +1.795
+     - 0
+     - +0.107
+     - -
+     - 0
+     - 994,142
+     - Metal-only ECO; SIGNOFF PASS (31 checks), frozen passed, 16 nets rerouted
+   * - 14:06 (26th)
+     - ``make prove-coef-access`` and its self-test
+     - 8286057
+     - proof
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Mutants; proved, 7 cases ended in counterexamples
+   * - 14:07 to 14:15 (26th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - 0b7cd78
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed
