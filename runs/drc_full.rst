@@ -91,3 +91,19 @@ same sources as the release commit 566e7a7), from 10:11 to 10:41 UTC on 2026-12-
    deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
 
 No marker, so nothing was fixed.
+
+Release 1.3.1 layout
+--------------------
+
+``make drc-full`` ran on the patched release 1.3.1 layout (``build/patched``, built in the working
+copy from commit 64f3064's patch on the base rebuilt from 566e7a7), from 14:02 to 14:34 UTC on
+2026-12-26. Its GDS has the SHA-256 sum 3c015939... (``build/drc_full/gds.sha256``).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1912 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
+
+No marker, so nothing was fixed.

@@ -694,3 +694,25 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed
+   * - 14:02 to 14:34 (26th)
+     - drc with the PDK's extra rules (``make drc-full``), 1.3.1 layout
+     - 64f3064's layout
+     - drc
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRC with the extra rules
+   * - 14:34 to 14:37 (26th)
+     - ``make eco-trial`` on the rebuilt 1.3 base
+     - 5639efd
+     - patch
+     - +1.795
+     - 0
+     - +0.107
+     - -
+     - 0
+     - -
+     - frozen (11 items), equivalence and slack passed, 4 nets rerouted
