@@ -4,8 +4,8 @@ Enid-CHE integration notes
 Enid-CHE is delivered as one flat hard macro, ``enid_che``, for IHP SG13G2. These notes give what
 you need to place it in the receiver chip: its views, pins, clocks, resets, supplies, power and test
 access. The behaviour at the ports is in the Enid-CHE interface document. Figures come from the
-release run named in the Enid-CHE 1.3 release notes (commit 566e7a7) unless a sentence names another
-run.
+release run named in the Enid-CHE 1.3.1 release notes (commit 0f6bb3d) unless a sentence names
+another run.
 
 Views
 -----
@@ -173,7 +173,8 @@ Power
      - 0.90 mW (8.0% of full load; 0.85 mW at release 1.2)
      - ``idle`` testbench run, the same way (``make power-ratio``)
    * - sign-off power, SRAMs included
-     - 19.44 mW (19.24 mW at release 1.2, 26.29 mW at release 1.1, 28.16 mW at release 1.0)
+     - 19.40 mW (19.44 mW at release 1.3, 19.24 mW at release 1.2, 26.29 mW at release 1.1, 28.16 mW
+       at release 1.0)
      - ``workload`` testbench run, sign-off power check at the typical corner
    * - supply current
      - 16.2 mA on each of ``VDD`` and ``VSS``

@@ -168,8 +168,9 @@ each bank is read every other cycle, so an AXI access waits at most one core cyc
 the array. Each AXI coefficient access is issued to its bank exactly once, in the first cycle of its
 request in which no estimate read uses that bank, and is answered with exactly one ``acc_done``, 4
 cycles later. The store marks the access as sent until the clock bridge lowers ``acc_req`` (release
-1.3 issued it again in every cycle of the request, up to five times). The low half of a word written over AXI waits in a staging register, and the high-half
-write stores the whole word at once, so an estimate sees either the old or the new word.
+1.3 issued it again in every cycle of the request, up to five times). The low half of a word
+written over AXI waits in a staging register, and the high-half write stores the whole word at
+once, so an estimate sees either the old or the new word.
 
 A stream's lattice has ``x * y`` positions, four spread classes and two edge cases. Filters are a
 pool: each stream names a set by ``BASE``, ``CLASS_STRIDE`` and ``EDGE_STRIDE``, and a stride of
@@ -809,8 +810,8 @@ register ``access_sent`` and its logic onto cluster 11, 50 um from the store's i
      - ``sg13g2_inv_1``
      - the next state
 
-The issue gate of release 1.3 takes the pending access from the spare NAND in place of the waiting
-flag's OR, so the flag's register and its two gates stay in place with no functional load. The
+The store's issue gate takes the pending access from the spare NAND in place of the NOR of
+``acc_req`` and the waiting flag, so the flag's register and its two gates stay in place with no functional load. The
 cluster's gate and its other flip-flop keep their clock and reset. The patch changes 16 nets, two of
 them neighbours that the router moved, on Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1 and
 the vias above them are held: global routing gets no room there, and the sign-off command's frozen
@@ -843,8 +844,8 @@ changed, and the design review's rows G1 to G3 cover the change.
 How the targets were met
 ------------------------
 
-Figures are from the release run of release 1.3 (``make release`` from a clean checkout of commit
-566e7a7, 2026-12-26) unless a row names another run.
+Figures are from the release run of release 1.3.1 (``make release`` from a clean checkout of commit
+0f6bb3d, 2026-12-26) unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -880,14 +881,14 @@ Figures are from the release run of release 1.3 (``make release`` from a clean c
    * - idle power, 1.3: at most 0.90 mW and 15%
      - clock gates on every unit, each closing within 10 cycles of the last transfer; spare gates
        on leaves of gated clocks
-     - 0.897 mW, 8.04% of 11.16 mW
+     - 0.897 mW, 8.03% of 11.16 mW
    * - full-load power, 1.3: full48 at most 11.3 mW of standard cells
      - leaves filled to the fanout limit on ``sg13g2_buf_2`` drivers (1.1); 45 gates by load enable
        (1.2); spare gates on existing leaves rather than leaves of their own (1.3)
      - 11.16 mW (11.01 mW at 1.2, 16.38 mW at 1.1, 17.80 mW at 1.0)
    * - sign-off power, 1.3: at most 19.5 mW
-     - as above
-     - 19.44 mW, workload run, typical corner
+     - as above; each AXI coefficient access makes one bank access (1.3.1)
+     - 19.40 mW, workload run, typical corner (19.44 mW at 1.3)
    * - clock gating checks at the slow corner, 0.3 ns uncertainty
      - enables taken from registers on the parent clock, one cycle ahead of the load
      - worst enable slack +2.344 ns over 266 gates (``make gating-slack``)
@@ -901,7 +902,8 @@ Figures are from the release run of release 1.3 (``make release`` from a clean c
    * - spare cells, 1.3: 1.5 to 3% of the logic cells, a spare flip-flop within 150 um of every
        register
      - greedy cover of the placed registers at 140 um, clusters fixed and kept from repair
-     - 81 clusters, 1,215 cells (2.75%), farthest register 140.1 um (``make check-spares``)
+     - 81 clusters, 1,215 cells (2.75%), farthest register 140.1 um (``make check-spares``); 6 used
+       by the 1.3.1 patch, and the farthest register 140.1 um from an unused spare flip-flop
    * - full scan
      - every flip-flop a scan flip-flop, eight chains, every gate with a test enable
      - shift slack +19.61 ns; chains flushed in ``make scan-shift``, spare flip-flops included
@@ -909,12 +911,14 @@ Figures are from the release run of release 1.3 (``make release`` from a clean c
 Sign-off
 --------
 
-``make signoff`` rebuilds the layout from a clean checkout and runs ``signoff run
-signoff/enid_che.toml`` and the project's own scripts: four-state simulation of the RTL and final
-netlist, scan shift through every chain, the clock report (insertion delay to every sink, the two
-trees' offset and the SRAM clock leads), the floorplan check, the spare check, the TopMetal2 check, the idle power
-ratio, the power breakdown, the supply current density, and the views with their check. ``make
-release`` adds the sign-off command's release bars.
+``make signoff`` builds release 1.3's layout from its commit and checks it against that release's
+GDS, applies the patch, and runs ``signoff run signoff/enid_che.toml`` and the project's own scripts
+on the patched layout: the mask list, four-state simulation of the RTL and final netlist, scan shift
+through every chain, the clock report (insertion delay to every sink, the two trees' offset and the
+SRAM clock leads), the gating slack report, the floorplan check on the base's placement, the spare
+check with the patch, the TopMetal2 check, the idle power ratio, the power breakdown, the supply
+current density, and the views with their check. ``make release`` adds the sign-off command's
+release bars.
 
 No run analyses crosstalk or noise, electromigration on signal nets, the inside of the SRAMs (DRC
 and LVS take them as black boxes) or the PDK's density rules. The PDK's extra DRC rules are left

@@ -716,3 +716,25 @@ hold, where a row gives it, is higher.
      - 0
      - -
      - frozen (11 items), equivalence and slack passed, 4 nets rerouted
+   * - 14:58 (26th)
+     - ``make coef-access-count``: workload run on 1.3's and 1.3.1's RTL
+     - 0f6bb3d's RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Metal-only ECO; AXI bank accesses 5,120 at 1.3, 1,024 at 1.3.1
+   * - 14:28 to 15:42 (26th)
+     - ``make release SIGNOFF_FLAGS=--record`` from a clean checkout
+     - 0f6bb3d
+     - release
+     - +1.795
+     - 0
+     - +0.107
+     - 2
+     - 0
+     - 994,142
+     - release 1.3.1 notes; base equal to 1.3's, frozen passed, SIGNOFF PASS at the release bars, nothing open

@@ -8,8 +8,8 @@ enid_che,exceptions,8
 enid_che,hold_slack_ns,0.107175
 enid_che,max_delays_ns,9.7
 enid_che,period_ns,9.708
-enid_che,power_mw,19.4393
+enid_che,power_mw,19.4039
 enid_che,setup_slack_ns,1.79482
-enid_che,synth_cells,47479
-enid_che,timed_endpoints,34854
-enid_che,wire_length_um,4.60665e+06
+enid_che,synth_cells,47266
+enid_che,timed_endpoints,34856
+enid_che,wire_length_um,4.60688e+06
