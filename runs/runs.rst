@@ -738,3 +738,14 @@ hold, where a row gives it, is higher.
      - 0
      - 994,142
      - release 1.3.1 notes; base equal to 1.3's, frozen passed, SIGNOFF PASS at the release bars, nothing open
+   * - 15:44 to 15:53 (26th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - fdc5783
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed
