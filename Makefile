@@ -18,19 +18,20 @@ endif
 
 FUNC_SDC := constraints/func.sdc
 
-# Release 1.3.1 is release 1.3's layout with a metal-only patch. The base is built again from the 1.3 commit and
-# must equal that release's GDS before the patch goes on. LAYOUT_DIR is the layout that the checks judge.
+# Release 1.4 is an all-layer layout, built by the flow in FLOW_DIR. LAYOUT_DIR is the layout that the checks judge.
+# A metal-only patch starts from the finished layout in ECO_BASE and writes ECO_DIR. Release 1.3's layout, the
+# base of the 1.3.1 patch, can still be rebuilt from its commit (make check-base).
 BASE_COMMIT := 566e7a73f3d14a24f4e3045c9c8b07af994f1cfa
 BASE_DIR := build/base
 BASE_FLOW_DIR := $(BASE_DIR)/source/build/flow
 BASE_GDS_SHA256 := eco/base_1_3.sha256
 BASE_THREADS := 8
-ECO_BASE ?= $(BASE_FLOW_DIR)
+ECO_BASE ?= $(FLOW_DIR)
 ECO_DIR ?= build/patched
 PATCH ?= eco/coef_access_once.patch
 ECO_HELD_LAYERS ?= Metal5 TopMetal1
 ECO_SYNTH ?= $(FLOW_DIR)/synth.v
-LAYOUT_DIR ?= $(ECO_DIR)
+LAYOUT_DIR ?= $(FLOW_DIR)
 design_list = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1)))
 RTL_FILES = $(call design_list,files)
@@ -271,7 +272,8 @@ eco-diff: $(ECO_BASE)/final.gds $(FLOW_DIR)/synth.v
 	$(call diff_cones,$(ECO_BASE)/synth.v,$(FLOW_DIR)/synth.v,build/eco_diff)
 
 # trial of the patch stage on a patch that changes no function: a spare buffer put into one net of the base,
-# judged by the sign-off command's frozen check against the base layout in a scratch copy of this checkout
+# judged by the patch's sign-off configuration, with its frozen check against the base layout, in a scratch copy
+# of this checkout
 ECO_TRIAL_DIR := build/eco_trial
 ECO_TRIAL_PATCH := tests/cases/eco_trial_buffer.patch
 eco-trial: $(ECO_BASE)/final.gds
@@ -280,7 +282,7 @@ eco-trial: $(ECO_BASE)/final.gds
 	git archive HEAD | tar -x -C $(ECO_TRIAL_DIR)/scratch
 	ln -s $(abspath $(ECO_TRIAL_DIR)) $(ECO_TRIAL_DIR)/scratch/build
 	mkdir -p $(ECO_TRIAL_DIR)/base && cp $(ECO_BASE)/final.def $(ECO_TRIAL_DIR)/base/final.def
-	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP).toml --only frozen,equiv,slack --out build/frozen -v \
+	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP)_eco.toml --only frozen,equiv,slack --out build/frozen -v \
 	  -D flow_dir=build/layout -D base_dir=build/base -D design_json=$(DESIGN_JSON)
 	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base/final.def $(ECO_TRIAL_DIR)/layout/final.def
 
@@ -326,19 +328,17 @@ doc/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	  { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
-# the whole sign-off: rebuild the base and check it against release 1.3, patch it, run the sign-off command and
-# the project's own checks on the patched layout, and go on past a failure so that every result is known
+# the whole sign-off: build the layout, run the sign-off command and the project's own checks on it, and go on
+# past a failure so that every result is known
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; passed=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; \
 	  if "$$@"; then passed="$$passed $$name"; else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
-	step base $(MAKE) --no-print-directory check-base; \
 	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
-	step masks $(MAKE) --no-print-directory eco-masks; \
 	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(LAYOUT_DIR) \
-	  -D base_dir=$(ECO_BASE) -D design_json=$(DESIGN_JSON); \
+	  -D design_json=$(DESIGN_JSON); \
 	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step clock-report $(MAKE) --no-print-directory clock-report; \
@@ -366,5 +366,4 @@ RELEASE_OUT ?= build/signoff/release
 release:
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory views
-	signoff run signoff/$(TOP).toml --release --out $(RELEASE_OUT) -D flow_dir=$(LAYOUT_DIR) -D base_dir=$(ECO_BASE) \
-	  -D design_json=$(DESIGN_JSON)
+	signoff run signoff/$(TOP).toml --release --out $(RELEASE_OUT) -D flow_dir=$(LAYOUT_DIR) -D design_json=$(DESIGN_JSON)
