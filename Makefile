@@ -320,6 +320,15 @@ clock-report-test: $(LAYOUT_DIR)/final.def
 	  echo "ok: the report failed"; \
 	done
 
+# worst setup path of each class of paths at one stage of the layout (place, cts, route, eco or final), timed on
+# estimated wires before routing and on the stage's extracted parasitics after it
+PATH_STAGE ?= final
+.PHONY: path-classes
+path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).def
+	PATH_CLASSES_SPEF=$(if $(filter place cts,$(PATH_STAGE)),,$(LAYOUT_DIR)/$(PATH_STAGE)) \
+	  $(call layout_step,scripts/path_classes.tcl,$(LAYOUT_DIR)/$(PATH_STAGE).odb,$(LAYOUT_DIR)/classes_$(PATH_STAGE))
+	@cat $(LAYOUT_DIR)/classes_$(PATH_STAGE).txt
+
 # layout picture for the README
 picture: doc/layout.png
 doc/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
