@@ -533,39 +533,184 @@ with the last response. With every stream disabled and only ``STATUS`` polled, t
 passes edges is ``u_axi_slave.u_gate_data``, with two ``axi_clk`` edges for each read (the
 accept and the response).
 
-Timing budget
--------------
+Timing plan
+-----------
 
-The history read stage is fixed by the macro. Its slow-corner access time is 7.27 to 7.44 ns (6.42
-ns for the coefficient banks), so the read stage has no room for logic.
+From release 1.4 the block closes at the 133 MHz grade: ``clk`` at 7.5 ns and ``axi_clk`` at
+15.0 ns, at the slow corner with 0.3 ns of setup uncertainty and 5% on-chip variation on cells and
+wires, early and late, clock paths included. A block that meets these periods also serves the 103
+MHz grade. The port budgets stay in ns, because they are the neighbours' own logic and wires.
+
+The plan below was made from a first try: the 1.3.1 RTL synthesized, placed and routed at 7.5 ns
+with the 1.3 clock tree method (run ``133-first`` in the run table). The table gives the worst path
+of each class after that run's routing, as ``make path-classes`` reports it, and what the plan does
+about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - class
+     - what limits it
+     - slack (ns)
+     - plan
+   * - history bank read
+     - the macro's clock to DOUT, 7.33 ns
+     - -0.475
+     - SRAM clock lead of at least 1.1 ns on the capture registers
+   * - coefficient bank read
+     - clock to DOUT, 6.49 ns
+     - +0.528
+     - lead of 0.3 to 1.2 ns, built at 0.45 to 0.75 ns
+   * - SRAM address and data inputs
+     - negative macro setup
+     - +4.95
+     - pays for the leads
+   * - MAC multiply
+     - 16 x 12 product in one stage
+     - +0.016
+     - split into two stages
+   * - MAC column sum
+     - three 28-bit products to 31 bits
+     - +0.290
+     - stays one stage
+   * - MAC saturating accumulate
+     - 33-bit add and saturation
+     - +0.859
+     - stays one cycle
+   * - rounding
+     - 33-bit add and saturation
+     - +1.522
+     - none
+   * - pilot rotator
+     - 16 x 9 half products
+     - +0.217
+     - none: its answer time is fixed
+   * - output rotator
+     - 16 x 9 half products
+     - +0.319
+     - none
+   * - scheduler
+     - address and window arithmetic
+     - +0.660
+     - none
+   * - spread tracker
+     - correlation products and sums
+     - +0.851
+     - none
+   * - clock-gate enables
+     - reset and activity decode
+     - +0.819
+     - none
+   * - west inputs (3.3 ns inside)
+     - ``cell_valid`` to the data gate enable
+     - +0.320
+     - none: port registers and skid buffer stand at the pins
+   * - ``est_ready`` (2.8 ns inside)
+     - ``est_ready`` to the FIFO count
+     - +0.178
+     - none: the output stage stands at the east pins
+   * - ``cell_ready``, ``est_valid``, ``est_data``
+     - register to pin
+     - +2.365, +1.771
+     - none
+   * - AXI inputs and outputs (5.0 ns inside)
+     - port to the slave's state register, read data register to pin
+     - +2.979, +3.761
+     - none
+
+The port figures are the budgets left inside the block: 7.5 ns less the outside delay and the
+uncertainty, so 3.3 ns for a west input, 2.8 ns for ``est_ready`` and 5.0 ns for an AXI input.
+Every input and output already passes a register at the port (the cell input's port registers and
+two-entry skid buffer, the output stage's FIFO and east registers, the AXI slave's registers), and
+``est_ready`` reaches only the FIFO count and read pointer. So no port needs a further register or
+skid buffer, which would also change the ports' cycle behaviour. The reset inputs keep a
+``set_max_delay`` of 7.5 ns to their synchronizers.
+
+Only the history read and the MAC multiply need a change. A stage may go only where it delays
+nothing but the estimate, since the pilot rotation, the history read and write and the stream
+clear keep their cycle counts and with them every AXI answer time of the interface document.
+
+MAC array
+~~~~~~~~~
+
+The multiply takes two stages. The first registers two partial products of each pilot, with the
+coefficient's low six bits as an unsigned field and its high six bits as a signed one. The second
+adds them, shifted by six bits, into the exact 28-bit product. The column sum stays a stage of its
+own and the saturating accumulate stays one cycle, so the first products of a new estimate still
+follow the last products of the previous one with no gap, and saturation acts once per cycle. The
+valid, first, last and tag flags move one stage further with the data, the new stage has its own
+clock gate (``u_mac_array.u_partial_gate``, enabled by the array's input valid), and the MAC unit's
+clock runs one cycle longer after its last input (``MAC_LINGER`` = 6). An estimate leaves one core
+cycle later than at release 1.3.1. The FIFO credit rule counts estimates from their start to their
+departure, so the extra cycle cannot overfill the four-entry output FIFO.
+
+The output rotator shares its module with the pilot rotator. It had 0.32 ns to spare in the first
+try, so no stage was added to it.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The read data of every bank is captured in a flip-flop at each DOUT pin (``rd_data``), and the
+crossbar works in the next cycle, which has over 2.8 ns to spare. The read meets setup when
+
+.. code-block:: text
+
+   slack = T - u - S - W - 1.05 d + R + 0.95 c - 1.05 m  >=  0
+
+where ``T`` is the period, ``u`` the setup uncertainty (0.3 ns), ``S`` the capture flip-flop's setup
+(about 0.30 ns), ``W`` the DOUT wire (under 0.1 ns), ``d`` the macro's clock to DOUT, ``R`` the
+clock reconvergence credit of the shared part of both clock paths (about 0.1 ns), ``c`` the capture
+register's clock arrival and ``m`` the SRAM clock pin's arrival. With the lead ``L = c - m``, the
+least lead is
+
+.. code-block:: text
+
+   L  >=  1.05 d + u + S + W - T - R + 0.05 (c + m)
+
+``d`` comes from the macro's table at the clock slew and DOUT load as built, not from its smallest
+entry. On the layout of run ``133-first`` the history banks' clock pins see 0.06 to 0.07 ns of slew
+and their DOUT nets 9 to 13 fF, which gives ``d`` = 7.32 to 7.34 ns (7.69 to 7.70 ns with the
+derate). With ``c`` about 2.5 ns and ``m`` about 1.3 ns the least lead is 0.95 ns. The capture
+registers of a bank spread by about 0.15 ns around their own mean, so the lead is held on that mean
+with a floor of 1.1 ns. ``make clock-report`` prints each bank's slew, load, ``d``, arrivals, lead,
+read slack and least lead as built, and fails a bank whose read misses setup. The coefficient banks'
+``d`` is 6.47 ns (6.79 ns derated) at 0.06 ns of slew and 12 to 13 fF, so their least lead is about
+0.05 ns, 0.2 ns with the spread.
 
 .. list-table::
    :header-rows: 1
 
-   * - history read stage, slow corner
-     - ns
-   * - period
-     - 9.708
-   * - setup uncertainty
-     - -0.30
-   * - SRAM clock to DOUT, with 5% derate
-     - -7.70
-   * - DOUT wire, under 150 um
-     - -0.10
-   * - scan flip-flop setup
-     - -0.25
-   * - margin before useful skew
-     - 1.36
+   * - banks
+     - least lead as derived
+     - bounds in ``make clock-report``
+     - aim of the tree
+   * - history, 1024 x 64
+     - 0.95 ns, plus 0.15 ns for the capture registers' spread
+     - 1.1 to 1.6 ns
+     - 1.15 to 1.45 ns
+   * - coefficient, 512 x 64
+     - 0.05 ns, plus 0.15 ns for the capture registers' spread
+     - 0.3 to 1.2 ns
+     - 0.45 to 0.75 ns
 
-The SRAM clock pins are clocked 0.5 to 0.7 ns before the mean register arrival. This helps the
-read stage and the SRAM input hold (0.85 to 1.05 ns at the slow corner), and costs only input
-setup, which has over 9 ns to spare. The accumulate loop and the 16 x 12 multiply are the next
-longest stages, at about 4 to 5 ns each.
+The upper bounds come from the other side of each bank. Every lead is taken from the address and
+data inputs' setup, which had 4.9 ns to spare at a lead of 0.6 ns, so a lead of 1.6 ns leaves about
+3.9 ns. The lead helps the inputs' hold, which the macro needs at 0.03 to 0.64 ns at the fast
+corner. The read data's hold at the fast corner is the macro's clock to DOUT there (at least 2.67
+ns) less the lead at the fast corner (about half the slow one) and the capture register's hold, so
+it keeps about 1.9 ns at a lead of 1.6 ns. In scan shift the macros are on no chain and the capture
+registers shift through their scan inputs at 40 ns, so the lead has no effect there beyond the same
+hold margin.
 
-Port budgets count from the mean clock arrival at the registers: 3.9 ns outside the block on the
-west port, 4.4 ns on the east port and 9.7 ns on the AXI port, each way, with the ready signals
-carrying the same budget as their data. Since the chip balances its neighbouring registers to this
-block's tree, the budgets need no allowance for the insertion delay.
+The tree builds the lead as skew. Before the trees are built, each SRAM clock pin gets a negative
+latency of the centre of its aim, and the tree builder taps it that much earlier than the registers,
+within the clock gates that it passes (the unit gate, then the bank's own gate). Afterwards each pin
+is trimmed into its aim by a delay buffer at the pin or by hanging its bank gate one level higher,
+and again after routing. The SRAM clock then reaches the history pins at about 1.2 to 1.5 ns: the
+root buffer, the trunk to the history unit gate, the gate, the way to the bank gate, and the bank
+gate. The registers' insertion delay must stay at or under 2.65 ns, 0.05 ns inside the 2.7 ns cap of
+the requirements, so that the top can balance the fabric to the block.
 
 Floorplan
 ---------
