@@ -25,8 +25,17 @@ eliminate_dead_logic
 # place again with the chains
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental
 
-# put the spare clusters among the placed registers and splice their flip-flops into the chains
+# put the spare clusters among the placed registers
+# The registers are legalized first, because global placement can leave one over a macro, out of reach of
+# every free site.
+detailed_placement
 source flow/spares.tcl
+
+# stitch the chains again with the spare flip-flops on them
+# The first stitch balanced the design's flip-flops only, and the spares would leave the chains of a clock more
+# than 1% apart. This pass keeps the scan output gates and port wiring of the first.
+source flow/scan_stitch.tcl
+check_constraints
 
 # buffer the long nets
 estimate_parasitics -placement

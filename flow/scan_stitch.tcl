@@ -146,39 +146,50 @@ foreach chain $chains {
   }
 
   # gate the scan output with the scan enable
-  # The port then stays low in functional operation, as the RTL ties it, and carries no functional path.
-  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$index]
-  set gated [odb::dbNet_create $block scan_out_gated_$index]
-  [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $scan_enable_net
-  [$gate findITerm X] connect $gated
-  set box [[lindex $order end] getBBox]
-  $gate setLocation [$box xMin] [$box yMin]
-  $gate setPlacementStatus PLACED
-
-  # drive the port through its buffer, or straight from the gate
-  set output_net [$output_term getNet]
-  set driver ""
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  set buffer_inputs {}
-  if {$driver ne ""} {
-    set buffer_inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  }
-  if {[llength $buffer_inputs] == 1} {
-    [lindex $buffer_inputs 0] disconnect
-    [lindex $buffer_inputs 0] connect $gated
+  # The port then stays low in functional operation, as the RTL ties it, and carries no functional path. A second
+  # stitch finds the gate and the port's wiring in place, and moves the gate only if the chain ends elsewhere now.
+  set gate [$block findInst scan_out_gate_$index]
+  set place_gate 1
+  if {$gate ne "NULL"} {
+    set place_gate [expr {[[$gate findITerm A] getNet] ne $previous}]
   } else {
-    if {$driver ne ""} {
-      $driver disconnect
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm B] connect $scan_enable_net
+    [$gate findITerm X] connect $gated
+
+    # drive the port through its buffer, or straight from the gate
+    set output_net [$output_term getNet]
+    set driver ""
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-    [$gate findITerm X] disconnect
-    [$gate findITerm X] connect $output_net
-    odb::dbNet_destroy $gated
+    set buffer_inputs {}
+    if {$driver ne ""} {
+      set buffer_inputs [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    }
+    if {[llength $buffer_inputs] == 1} {
+      [lindex $buffer_inputs 0] disconnect
+      [lindex $buffer_inputs 0] connect $gated
+    } else {
+      if {$driver ne ""} {
+        $driver disconnect
+      }
+      [$gate findITerm X] disconnect
+      [$gate findITerm X] connect $output_net
+      odb::dbNet_destroy $gated
+    }
   }
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect $previous
+  if {$place_gate} {
+    set box [[lindex $order end] getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+  }
+
   puts $report "chain $index clock $port length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
   puts "scan: chain $index on $port, [llength $order] flip-flops"
   incr index

@@ -87,6 +87,9 @@ set scan_out_gate sg13g2_and2_1
 set scan_sync_first_stage {*_reset_sync*stage1*}
 set scan_band_height 20.0
 set scan_flow_delay 1.0
+# The chains of a clock may differ by 1% of the longest, spares included, rounded down to whole flip-flops.
+set scan_balance_limit 0.01
+set scan_shift_period_ns 40.0
 
 # placement
 set place_density 0.62
@@ -124,7 +127,6 @@ set spare_spacing 60.0
 set spare_region_fill 0.9
 set spare_share_min 1.5
 set spare_share_max 3.0
-set spare_chain_skip *_reset_sync*
 
 # timing corners of the clock, routing and ECO stages
 # The fast SRAM views are the kit's only fast ones (-55 C), beside the cells at -40 C.

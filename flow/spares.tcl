@@ -38,15 +38,6 @@ proc shared_clock {net} {
   error "spares: clock of [$net getName] is too deep"
 }
 
-# the next link of a chain on a register's output: a scan data pin or the scan output's gate
-# A register whose link passes a buffer of the first placement is passed over.
-proc chain_loads {net} {
-  lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "SCD" ||
-      [string match scan_out_gate* [[$iterm getInst] getName]]) ? $iterm : [continue]}
-  }
-}
-
 # registers by place and clock
 set registers {}
 foreach inst [$block getInsts] {
@@ -360,6 +351,7 @@ foreach candidate $chosen {
       } elseif {$pin eq "SCE"} {
         $iterm connect $scan_enable_net
       } elseif {$pin eq "SCD"} {
+        # left open for the second stitch of the chains
       } else {
         set value [expr {$pin in $spare_high_pins ? "high" : "low"}]
         set net [lindex [dict get $tie_nets $value] [expr {[dict get $loads $value] / $spare_tie_fanout}]]
@@ -367,36 +359,6 @@ foreach candidate $chosen {
         $iterm connect $net
       }
     }
-  }
-
-  # splice each flip-flop into a chain behind the nearest register of the same clock
-  # A synchronizer's stages are passed over, since a stage may feed the next stage and nothing else.
-  dict for {name inst} $insts {
-    if {![string match flop* $name]} continue
-    set box [$inst getBBox]
-    set ahead ""
-    set nearest inf
-    foreach member $reached {
-      lassign [lindex $registers $member] rx ry net register_port register
-      if {$register_port ne $clock_port || [string match $spare_chain_skip [$register getName]]} continue
-      if {![llength [chain_loads [[$register findITerm Q] getNet]]]} continue
-      set distance [expr {hypot($rx - [$box xCenter], $ry - [$box yCenter])}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set ahead $register
-      }
-    }
-    if {$ahead eq ""} {
-      error "spares: no register of $clock_port near [$inst getName] to splice it behind"
-    }
-    set ahead_output [[$ahead findITerm Q] getNet]
-    set output [[$inst findITerm Q] getNet]
-    foreach iterm [chain_loads $ahead_output] {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$inst findITerm SCD] connect $ahead_output
-    lappend registers [list [$box xCenter] [$box yCenter] $spare_clock $clock_port $inst]
   }
 
   # keep the combinational spares and ties from repair and the dead-logic sweeps

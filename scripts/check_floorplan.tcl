@@ -174,6 +174,7 @@ foreach inst [$block getInsts] {
   }
 }
 # loads of a net, looking through buffers and inverters that repair put in, and through the scan output gates
+# The gates are known by name, since repair may resize them.
 proc loads_through_buffers {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -182,7 +183,7 @@ proc loads_through_buffers {net} {
     set master [$inst getMaster]
     set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
     set outputs [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
-    set passes [expr {[llength $inputs] == 1 || [$master getName] eq $::scan_out_gate}]
+    set passes [expr {[llength $inputs] == 1 || [string match scan_out_gate_* [$inst getName]]}]
     if {![$master isBlock] && ![$master isSequential] && $passes && [llength $outputs] == 1 &&
         [[lindex $outputs 0] getNet] ne "NULL"} {
       lappend loads {*}[loads_through_buffers [[lindex $outputs 0] getNet]]
@@ -229,15 +230,25 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   set spares [llength [lmap inst $chain { expr {[string match ${spare_prefix}* [$inst getName]] ? 1 : [continue]} }]]
   judge [expr {[llength $chain] > 0 && [llength $clocks] == 1 && $ends_ok && $reaches}] \
     "chain $index: [llength $chain] flip-flops on [join $clocks {, }], $spares of them spares, from $scan_in_port\[$index\] to $scan_out_port\[$index\]"
-  dict lappend lengths [join $clocks] [expr {[llength $chain] - $spares}]
+  dict lappend lengths [join $clocks] [llength $chain]
 }
 judge [expr {$chained == [dict size $scan_flops]}] "$chained of [dict size $scan_flops] scan flip-flops on a chain"
 
-# The stitching balances the design's flip-flops, and the spares join the chain nearest them afterwards.
+# chain balance by clock, spares included
+set percent [expr {100 * $scan_balance_limit}]
+set longest_overall 0
 dict for {clock counts} $lengths {
-  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
-  judge [expr {$spread <= 2}] "chains on $clock balanced within $spread of the design's flip-flops"
+  set longest [tcl::mathfunc::max {*}$counts]
+  set shortest [tcl::mathfunc::min {*}$counts]
+  set allowed [expr {int(floor($scan_balance_limit * $longest))}]
+  set longest_overall [expr {max($longest_overall, $longest)}]
+  judge [expr {$longest - $shortest <= $allowed}] [format \
+    "chains on %s within %g%%: %d to %d flip-flops with the spares, %d apart, at most %d (%g%% of the longest rounded down), longest chain %d flip-flops, shift %d x %g ns = %.2f us" \
+    $clock $percent $shortest $longest [expr {$longest - $shortest}] $allowed $percent $longest $longest \
+    $scan_shift_period_ns [expr {$longest * $scan_shift_period_ns / 1000.0}]]
 }
+puts [format "check_floorplan: longest scan chain %d flip-flops, shift %d x %g ns = %.2f us" $longest_overall \
+  $longest_overall $scan_shift_period_ns [expr {$longest_overall * $scan_shift_period_ns / 1000.0}]]
 
 # read-capture registers at their history bank's DOUT pins
 # A capture register is found from the pin, through any buffers that repair put on the net, so a renamed or
