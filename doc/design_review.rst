@@ -4,9 +4,9 @@ Enid-CHE design review
 The plan was reviewed before any design work by reviewers who had no part in it and worked
 concrete cases through it. A second review of the plan added the cases S1 to S4, the review of
 release 1.2's clock gates by load enable added G1 to G3, the review of release 1.3's spare cells
-and patch stage added P1 to P14, and the review of release 1.3.1's coefficient access rule added A1
-to A6. Each row gives the failing case, its severity, the fix or the reason for none, and the test
-or run that covers it.
+and patch stage added P1 to P14, the review of release 1.3.1's coefficient access rule added A1 to
+A6, and the review of release 1.4's timing plan at 7.5 ns added T1 to T13. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 Test names are testbench runs (``+test=NAME``), and run names are records in runs/.
 
 .. list-table::
@@ -322,6 +322,176 @@ Test names are testbench runs (``+test=NAME``), and run names are records in run
      - The Coefficient pool section must state that each access is issued to its bank once, in the
        first cycle in which no estimate read uses that bank, and is answered with one ``acc_done``.
      - This review's reading of the specification.
+   * - T1
+     - The new ``partial`` stage in front of the product, with an estimate's last MAC cycle in cycle t
+       and the next estimate's first in cycle t + 1.
+     - none
+     - Holds. The stage stands ahead of the column sum, so the accumulate loop is still one register.
+       The last sum loads the accumulator at the edge that ends cycle t + 3, and the next first sum,
+       with ``sum_first`` set, loads it from zero at the next edge, so saturation acts once an edge and
+       no cycle is lost. ``partial_valid`` moves on the unit clock and takes the reset, and
+       ``partial_first``, ``partial_last`` and ``partial_tag`` load on ``partial_clk`` at the edges
+       that load the partial products, so every flag stays with its data.
+     - ``workload`` and ``model``: every estimate against the scoreboard, estimates back to back.
+       Equivalence of the final netlist to the RTL.
+   * - T2
+     - The split product at full scale. Pilot -32768 with coefficient -2048 (``0x800``) gives a high
+       field of -32 and a low field of 0, partial products 1,048,576 and 0, and 1,048,576 x 64 =
+       67,108,864. With +2047 (``0x7FF``) the fields are 31 and 63, the partials -1,015,808 and
+       -2,064,384, and the sum -67,076,096. With -1 (``0xFFF``, low six bits all ones) they are -1 and
+       63, the partials 32,768 and -2,064,384, and the sum 32,768.
+     - none
+     - Holds. Each sum is the exact product. The low field is zero-extended to 7 bits before the signed
+       multiply, so it counts 0 to 63, and the high field is a signed 6-bit variable. Both partials fit
+       their 22 bits (at most 2,064,384 in size, against 2,097,152), the 28-bit casts extend the sign,
+       and the largest product, 2^26, fits 28 bits as at release 1.3.1.
+     - ``filters`` (coefficients ``0x7FF`` and ``0x800`` on near full-scale pilots, into saturation),
+       ``model``, ``workload``; this review's reading of the column.
+   * - T3
+     - ``rst_n`` acts in the middle of an estimate, while ``partial_*`` hold its products and
+       ``u_partial_gate`` is about to close, and the next estimate starts after the history
+       initialisation.
+     - none
+     - Holds. The core reset opens ``u_gate_mac_array`` and clears ``partial_valid`` with the other
+       valid bits at its first edge. The partial registers keep old products, but ``u_product_gate``
+       opens only in the cycle after an ``in_valid``, whose edge has loaded them anew, so an old
+       partial never reaches ``prod_*``. The next estimate's first sum carries ``sum_first`` and
+       replaces the accumulator.
+     - ``core_reset``, ``axi_reset``, ``both_resets`` (resets in every phase, and the first estimates
+       after them checked); ``make xcheck``.
+   * - T4
+     - ``est_ready`` falls in the middle of an estimate and stays low until the output FIFO is full,
+       with every estimate now one cycle longer from its start to its departure.
+     - none
+     - Holds. The MAC pipeline never stalls, and a low ``est_ready`` stops only new starts. The
+       scheduler's ``in_flight`` counts an estimate from its start to ``est_pop`` whatever the latency,
+       and never above 4, so the four-entry FIFO cannot overflow. An estimate takes about 43 cycles
+       from its start to ``est_pop`` at ``N`` = 3, under the 88 that four credits cover, so the credits
+       do not limit the rate either. The workload's 4.669 M/s at release 1.3.1 scales to 6.04 M/s at
+       7.5 ns.
+     - ``live`` (random backpressure at 40%), ``core_reset``, ``axi_reset`` and ``both_resets`` (70 to
+       80%); ``workload`` for the rate.
+   * - T5
+     - ``est_ready`` is high in the cycle in which the port's estimate leaves and the FIFO loads the
+       next one, and low from the next cycle, while the rotator writes an estimate into the FIFO in the
+       same cycle.
+     - none
+     - Holds, and the plan leaves the stage as it was. ``count`` takes the write and the read at the
+       same edge, ``est_valid`` stays high with the next estimate, and ``est_pop`` is high for one
+       cycle. ``busy`` is set by the take and by the stage's nonzero ``in_flight``, so the stage's
+       clock passes the edge that clears ``est_pop`` and keeps running while the estimate waits.
+     - ``live`` and the reset runs with random ``est_ready``, whose monitor fails an ``est_data`` that
+       changes while ``est_valid`` waits.
+   * - T6
+     - A ``STREAM_CFG`` write with a pilot rotation in mode E, answered at ``H + 415`` ``axi_clk``
+       cycles.
+     - none
+     - Holds. The rotation reads each position through the history read path (``HISTORY_LATENCY`` =
+       4), rotates it in the pilot unit (``ROT_LATENCY`` = 5) and writes it back, and its apply waits
+       for ``drained``, which counts no MAC stage. The change moves only ``MAC_LATENCY``, which only
+       ``MAC_LINGER`` uses. The SRAM lead is skew within the cycle, so the read is still captured at
+       the next edge. The interface document states no cell-to-estimate latency, so the extra cycle
+       changes none of its figures.
+     - ``live``: the monitor holds every answer to the interface document's table, a mode E rotation
+       at exactly ``H + 415``.
+   * - T7
+     - Scan shift at 40 ns with ``scan_en`` = 1 and the history clock pins 1.1 to 1.6 ns ahead of
+       their capture registers.
+     - none
+     - Holds. The test enable opens every macro gate, so the macros are clocked with whatever the pin
+       registers hold, but they are on no chain, and the capture registers take their chain's scan
+       input and ignore DOUT. Setup has 40 ns. The SRAM inputs' hold gains from the lead as in
+       functional mode, the DOUT hold keeps about 1.7 ns (T10), and the chains' hold is between
+       registers, whose arrivals the lead does not move.
+     - Sign-off hold in mode ``shift`` at the fast corner; ``make scan-shift``.
+   * - T8
+     - The insertion cap and the lead do not fit together. ``make clock-report`` counts insertion as
+       the late arrival with the 5% derate, so every register must arrive by 2.524 ns nominal
+       (2.65 / 1.05), and one at the plan's mean of 2.5 ns already counts 2.625 ns. A history bank's
+       capture registers sit at the SRAM pin's arrival plus the lead, and 0.15 ns later at their
+       latest, so with a lead of 1.1 ns the pin must arrive by 1.27 ns, and by 1.07 ns at the aim's
+       centre of 1.3 ns. The plan puts the pins at 1.2 to 1.5 ns. On run ``133-split`` they arrive at
+       1.42 to 1.53 ns, the banks that meet setup (1, 4 and 5) have their capture registers at 2.65 to
+       2.66 ns on the mean, 2.78 to 2.80 ns as counted, and the registers reach 2.904 ns on ``clk``
+       (mean 2.481 ns) and 2.778 ns on ``axi_clk``. Counted without the derate, ``clk`` still reaches
+       2.77 ns.
+     - serious
+     - Each history bank's macro gate takes the core clock and the unit gate's enable ANDed with its
+       own (``pin_men``). Both latches then hold their enables over the same low phase, so the macro's
+       clock is the same as behind the unit gate, one gate earlier on the tree. The tree's levels
+       above the leaves are moved halfway between their drivers and loads, which takes out the
+       detours that every sink paid. The floor of T9 applies. Whether one layout shows the lead and
+       the cap together is the record "Speed grade 133 MHz"'s to say, and a miss stays listed with its
+       best figure.
+     - ``make clock-report``: insertion of both clocks against 2.65 ns, and each bank's lead and read
+       slack. It fails on ``133-split``.
+   * - T9
+     - The least history lead of 0.95 ns needs the DOUT wire at about 0.05 ns and the setup at 0.30 ns.
+       With ``W`` at its bound of 0.10 ns the formula gives 0.98 to 1.00 ns (``d`` = 7.32 to 7.34 ns,
+       ``c + m`` = 3.8 ns), and the scan flip-flop's table gives 0.31 to 0.34 ns of setup for a rising
+       D at 0.06 to 0.10 ns of slew. The clock reports measure the least lead on each bank's mean as
+       built. On ``133-first`` it is 0.94 to 1.11 ns, and bank 2 needs 1.111 ns because its worst read
+       ends on a register 0.10 ns before the bank's mean. On ``133-split`` it is 1.04 to 1.09 ns. So
+       a bank of the plan's own layout needs more than the floor of 1.1 ns, and of the 0.15 ns that the
+       floor keeps for the spread, 0.01 to 0.06 ns is left on ``133-split``.
+     - serious
+     - The floor is raised to 1.2 ns, with the tree's aim at 1.25 to 1.55 ns and the upper bound at
+       1.8 ns, which leaves the inputs about 3.7 ns of setup. ``make clock-report`` judges every bank's
+       read slack as built, so a bank whose capture registers spread more fails there.
+     - ``make clock-report`` (read slack and least lead of every bank, and banks 0, 2 and 3 fail on
+       ``133-split`` at leads of 0.98 to 1.00 ns); sign-off setup at the slow corner.
+   * - T10
+     - The read data's hold at the fast corner is put at about 1.9 ns for a 1.6 ns lead, from a clock
+       to DOUT of at least 2.67 ns. The fast table gives 2.64 to 2.66 ns for a falling DOUT at 9 to
+       13 fF. With the 5% early derate (2.51 ns), the fast lead of about 0.8 ns with its derate
+       (0.89 ns), the capture register's hold (about -0.09 ns) and 0.05 ns of hold uncertainty, the
+       margin is about 1.7 ns.
+     - minor
+     - The specification gives about 1.7 ns. The bound holds with a wide margin. The other bounds hold
+       as written. The inputs' setup had 4.95 ns at a lead of about 0.6 ns on ``133-first`` and 4.82 ns
+       at 0.98 to 1.24 ns on ``133-split``, and the macro's fast input hold of 0.03 to 0.64 ns matches
+       the table and gains from the lead.
+     - Sign-off hold at the fast corner; ``make path-classes``.
+   * - T11
+     - Each port group against the budget left inside the block at 7.5 ns, and the reset inputs'
+       ``set_max_delay`` of 7.5 ns.
+     - none
+     - Holds on ``133-first`` and ``133-split``: west inputs (3.3 ns) +0.320 and +0.920 ns,
+       ``est_ready`` (2.8 ns) +0.178 and +0.546 ns, AXI inputs (5.0 ns) +2.979 and +3.197 ns,
+       ``cell_ready`` (3.3 ns) +2.365 and +1.630 ns, ``est_valid`` and ``est_data`` (2.8 ns) +1.771 and
+       +1.513 ns, AXI outputs (5.0 ns) +3.761 and +3.784 ns. Each reset input runs only to its
+       synchronizer's first stage, and the synchronized resets are ordinary paths (+0.819 and +1.021
+       ns into the gate enables). The budgets count from the mean register arrival, so a register that
+       the fix of T8 moves earlier against that mean loses the same time, most of all on
+       ``est_ready``.
+     - Sign-off port budgets and ``max_delay``; ``make path-classes``.
+   * - T12
+     - Clock-gate enables at 7.5 ns, with the new ``u_mac_array.u_partial_gate`` and ``MAC_LINGER``
+       = 6.
+     - none
+     - Holds. ``u_partial_gate`` takes ``in_valid``, the scheduler register that fed
+       ``u_product_gate`` at release 1.3.1, so its enable path is the old one, and ``u_product_gate``
+       now takes ``partial_valid`` from inside the array. After the last ``in_valid`` in cycle t the
+       unit clock must pass the edges that end cycles t to t + 5 (partial, product, sum, accumulator,
+       result, and the edge that clears ``out_valid``). ``mac_linger`` loads 6 and holds the enable
+       from t to t + 6, one spare edge as at release 1.3.1, and 6 fits its 3 bits. The longest linger
+       stays 8, so every gated clock still stops 10 cycles after the last transfer. The worst enable
+       path has +0.819 and +1.021 ns on the two layouts.
+     - The clock-gate bench (``idle``, ``workload``, ``core_reset``, ``both_resets``), which probes
+       the new gate; sign-off's gating checks.
+   * - T13
+     - Outside the Timing plan the specification still describes release 1.3.1. The Clock gating
+       section gives ``MAC_LINGER`` = ``MAC_LATENCY`` + 1 = 5 cycles and a linger of 5 for
+       ``u_gate_mac_array``, and its table lacks ``u_mac_array.u_partial_gate`` and gives
+       ``u_product_gate`` the enable ``in_valid``, while the testbench probes the new gate. The
+       Pipeline section times the datapath for 9.708 ns with the multiply in one stage, and the
+       opening, Sizing and Clocks sections give 103 MHz, 9.708 ns and 19.416 ns.
+     - minor
+     - Bring these sections to the grade: ``MAC_LINGER`` = 6, a row for ``u_partial_gate`` (enable
+       ``in_valid``), ``partial_valid`` as the enable of ``u_product_gate``, the two multiply stages,
+       and the grade's periods and peak rate (6.06 M/s at ``N`` = 3).
+     - This review's reading of the specification; the clock-gate bench's probes against the gate
+       table.
 
 The same review worked through idle and mode changes, enable timing at the slow corner, scan shift,
 resets in mid-traffic and the insertion delay, and found no other fault. Every new enable is the old
@@ -348,3 +518,12 @@ cycle of release 1.3's first access, so ``acc_done``, the AXI response and the e
 their cycles and data. A longer block delays only its own access and leaves no late ``acc_done`` for
 the next request, and after a scan load a reset clears ``access_sent`` with its gate open. It ran no
 tool.
+
+The review of release 1.4's timing plan read the specification's Timing plan with its MAC array and
+SRAM clock lead sections, its Pipeline, Clock gating and Clocks, resets and modes sections, the
+interface document's Timing and throughput, Response times and Resets sections, the changed RTL
+against release 1.3.1 with the output stage and the scheduler's credits, and the clock lead scripts
+and settings. Its figures come from the path classes and clock reports of runs ``133-first`` and
+``133-split``. It found no fault in the RTL. The clock plan as written cannot give the history lead
+and the 2.65 ns insertion cap together (T8, T9), and the plan was changed as those rows give. It ran no simulation, timing or layout tool, only
+Python interpolations in the Liberty tables of the SRAM macros and the scan flip-flop.
