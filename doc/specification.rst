@@ -671,9 +671,10 @@ least lead is
 ``d`` comes from the macro's table at the clock slew and DOUT load as built, not from its smallest
 entry. On the layout of run ``133-first`` the history banks' clock pins see 0.06 to 0.07 ns of slew
 and their DOUT nets 9 to 13 fF, which gives ``d`` = 7.32 to 7.34 ns (7.69 to 7.70 ns with the
-derate). With ``c`` about 2.5 ns and ``m`` about 1.3 ns the least lead is 0.95 ns. The capture
-registers of a bank spread by about 0.15 ns around their own mean, so the lead is held on that mean
-with a floor of 1.1 ns. ``make clock-report`` prints each bank's slew, load, ``d``, arrivals, lead,
+derate). With ``c`` about 2.5 ns and ``m`` about 1.3 ns the least lead is 0.95 ns, and 1.0 ns with
+the DOUT wire at its bound. The capture registers of a bank spread by about 0.15 ns around their own
+mean, and the least lead measured on that mean was up to 1.11 ns on the first try, so the lead is
+held on that mean with a floor of 1.2 ns. ``make clock-report`` prints each bank's slew, load, ``d``, arrivals, lead,
 read slack and least lead as built, and fails a bank whose read misses setup. The coefficient banks'
 ``d`` is 6.47 ns (6.79 ns derated) at 0.06 ns of slew and 12 to 13 fF, so their least lead is about
 0.05 ns, 0.2 ns with the spread.
@@ -686,31 +687,37 @@ read slack and least lead as built, and fails a bank whose read misses setup. Th
      - bounds in ``make clock-report``
      - aim of the tree
    * - history, 1024 x 64
-     - 0.95 ns, plus 0.15 ns for the capture registers' spread
-     - 1.1 to 1.6 ns
-     - 1.15 to 1.45 ns
+     - 0.95 to 1.0 ns, plus the capture registers' spread (1.11 ns measured)
+     - 1.2 to 1.8 ns
+     - 1.25 to 1.55 ns
    * - coefficient, 512 x 64
      - 0.05 ns, plus 0.15 ns for the capture registers' spread
      - 0.3 to 1.2 ns
      - 0.45 to 0.75 ns
 
 The upper bounds come from the other side of each bank. Every lead is taken from the address and
-data inputs' setup, which had 4.9 ns to spare at a lead of 0.6 ns, so a lead of 1.6 ns leaves about
-3.9 ns. The lead helps the inputs' hold, which the macro needs at 0.03 to 0.64 ns at the fast
-corner. The read data's hold at the fast corner is the macro's clock to DOUT there (at least 2.67
-ns) less the lead at the fast corner (about half the slow one) and the capture register's hold, so
-it keeps about 1.9 ns at a lead of 1.6 ns. In scan shift the macros are on no chain and the capture
+data inputs' setup, which had 4.9 ns to spare at a lead of 0.6 ns, so a lead of 1.8 ns leaves about
+3.7 ns. The lead helps the inputs' hold, which the macro needs at 0.03 to 0.64 ns at the fast
+corner. The read data's hold at the fast corner is the macro's clock to DOUT there (2.64 ns at the
+loads as built, 2.51 ns with the early derate) less the lead at the fast corner (about half the slow
+one) and the capture register's hold, so it keeps about 1.7 ns at a lead of 1.6 ns. In scan shift the macros are on no chain and the capture
 registers shift through their scan inputs at 40 ns, so the lead has no effect there beyond the same
 hold margin.
 
 The tree builds the lead as skew. Before the trees are built, each SRAM clock pin gets a negative
-latency of the centre of its aim, and the tree builder taps it that much earlier than the registers,
-within the clock gates that it passes (the unit gate, then the bank's own gate). Afterwards each pin
-is trimmed into its aim by a delay buffer at the pin or by hanging its bank gate one level higher,
-and again after routing. The SRAM clock then reaches the history pins at about 1.2 to 1.5 ns: the
-root buffer, the trunk to the history unit gate, the gate, the way to the bank gate, and the bank
-gate. The registers' insertion delay must stay at or under 2.65 ns, 0.05 ns inside the 2.7 ns cap of
-the requirements, so that the top can balance the fabric to the block.
+latency of the centre of its aim, and the tree builder taps it that much earlier than the registers.
+Afterwards each pin is trimmed into its aim by a delay buffer at the pin or by hanging its bank gate
+one level higher, and again after routing. The registers' insertion delay must stay at or under
+2.65 ns as ``make clock-report`` counts it, with the late derate, so 2.52 ns without it, 0.05 ns
+inside the 2.7 ns cap of the requirements, so that the top can balance the fabric to the block.
+A history bank's capture registers then stand at most at about 2.5 ns, and its SRAM clock pin must
+arrive by about 1.25 ns. Through the history unit gate and the bank's own gate it arrived at 1.4 to
+1.5 ns, so each history bank's macro gate takes the core clock directly, with the unit gate's
+enable ANDed with its own. Both latches hold their enables over the same low phase of the clock, so
+the macro sees the same gated clock as before, one gate earlier on the tree. The SRAM clock then
+passes the root buffer, the trunk and the bank gate alone. The tree's levels above the leaves are
+moved halfway between their drivers and their loads once it is built, which takes out detours that
+every sink paid (0.23 ns below the root alone on run ``133-split``).
 
 Floorplan
 ---------
