@@ -24,6 +24,11 @@ module enid_mac_array #(
   localparam logic signed [31:0] ACC_MIN = 32'sh80000000;
   localparam logic signed [32:0] HALF = 33'sd512;
 
+  logic                 partial_valid;
+  logic                 partial_first;
+  logic                 partial_last;
+  logic [TAG_WIDTH-1:0] partial_tag;
+
   logic signed [27:0]   product_i [N];
   logic signed [27:0]   product_q [N];
   logic                 product_valid;
@@ -50,6 +55,7 @@ module enid_mac_array #(
   logic signed [22:0]   rounded_i;
   logic signed [22:0]   rounded_q;
 
+  logic                 partial_clk;
   logic                 product_clk;
   logic                 sum_clk;
   logic                 acc_clk;
@@ -75,9 +81,16 @@ module enid_mac_array #(
 
   // Clock each stage's data only for a valid cycle. The flags above stay on the unit clock, so no gate
   // depends on the registers that it clocks.
-  enid_clock_gate u_product_gate (
+  enid_clock_gate u_partial_gate (
     .clk     (clk),
     .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  enid_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (partial_valid),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
@@ -110,37 +123,46 @@ module enid_mac_array #(
     .gclk    (out_clk)
   );
 
-  // multiply in each column
+  // multiply in each column, in two stages
   for (genvar n = 0; n < N; n++) begin : column
     enid_mac_column u_column (
-      .clk     (product_clk),
-      .pilot_i (in_pilot_i[n]),
-      .pilot_q (in_pilot_q[n]),
-      .coef    (in_coef[n]),
-      .prod_i  (product_i[n]),
-      .prod_q  (product_q[n])
+      .partial_clk (partial_clk),
+      .product_clk (product_clk),
+      .pilot_i     (in_pilot_i[n]),
+      .pilot_q     (in_pilot_q[n]),
+      .coef        (in_coef[n]),
+      .prod_i      (product_i[n]),
+      .prod_q      (product_q[n])
     );
   end
 
   // pass the flags along
   always_ff @(posedge clk) begin
     if (rst) begin
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
       acc_done <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      product_valid <= in_valid;
+      partial_valid <= in_valid;
+      product_valid <= partial_valid;
       sum_valid <= product_valid;
       acc_done <= sum_valid & sum_last;
       out_valid <= acc_done;
     end
   end
 
+  always_ff @(posedge partial_clk) begin
+    partial_first <= in_first;
+    partial_last <= in_last;
+    partial_tag <= in_tag;
+  end
+
   always_ff @(posedge product_clk) begin
-    product_first <= in_first;
-    product_last <= in_last;
-    product_tag <= in_tag;
+    product_first <= partial_first;
+    product_last <= partial_last;
+    product_tag <= partial_tag;
   end
 
   // add the columns
