@@ -577,19 +577,21 @@ module enid_che #(
   enid_history #(
     .N (N)
   ) u_history (
-    .clk        (history_clk),
-    .rst        (core_rst),
-    .scan_en    (scan_en),
-    .bank_men   (bank_men),
-    .bank_wen   (bank_wen),
-    .bank_addr  (bank_addr),
-    .bank_wdata (bank_wdata),
-    .bank_whalf (bank_whalf),
-    .col_bank   (col_bank),
-    .col_half   (col_half),
-    .col_zero   (col_zero),
-    .col_i      (col_i),
-    .col_q      (col_q)
+    .clk         (history_clk),
+    .core_clk    (clk),
+    .unit_enable (history_enable),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .bank_men    (bank_men),
+    .bank_wen    (bank_wen),
+    .bank_addr   (bank_addr),
+    .bank_wdata  (bank_wdata),
+    .bank_whalf  (bank_whalf),
+    .col_bank    (col_bank),
+    .col_half    (col_half),
+    .col_zero    (col_zero),
+    .col_i       (col_i),
+    .col_q       (col_q)
   );
 
   enid_coef_store u_coef (

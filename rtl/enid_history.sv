@@ -4,6 +4,8 @@ module enid_history #(
   parameter int N = 4
 ) (
   input  logic                clk,
+  input  logic                core_clk,
+  input  logic                unit_enable,
   input  logic                rst,
   input  logic                scan_en,
   input  logic [5:0]          bank_men,
@@ -30,15 +32,17 @@ module enid_history #(
   // six banks
   for (genvar b = 0; b < BANKS; b++) begin : bank
     enid_history_ram u_ram (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .req_men   (bank_men[b]),
-      .req_wen   (bank_wen[b]),
-      .req_addr  (bank_addr[b]),
-      .req_wdata (bank_wdata[b]),
-      .req_whalf (bank_whalf[b]),
-      .rd_data   (bank_data[b])
+      .clk         (clk),
+      .core_clk    (core_clk),
+      .unit_enable (unit_enable),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .req_men     (bank_men[b]),
+      .req_wen     (bank_wen[b]),
+      .req_addr    (bank_addr[b]),
+      .req_wdata   (bank_wdata[b]),
+      .req_whalf   (bank_whalf[b]),
+      .rd_data     (bank_data[b])
     );
   end
 

@@ -2,6 +2,8 @@
 
 module enid_history_ram (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        unit_enable,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        req_men,
@@ -63,10 +65,12 @@ module enid_history_ram (
 
   assign pin_ren = pin_men & ~pin_wen;
 
-  // clock the macro only for an access
+  // Clock the macro only for an access. The gate takes the core clock with the unit gate's enable, which is
+  // the same clock as behind the unit gate, one gate earlier, so that the macro can lead its capture
+  // registers by the read's lead.
   enid_clock_gate u_macro_gate (
-    .clk     (clk),
-    .enable  (pin_men),
+    .clk     (core_clk),
+    .enable  (pin_men & unit_enable),
     .scan_en (scan_en),
     .gclk    (macro_clk)
   );
