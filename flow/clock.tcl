@@ -82,6 +82,28 @@ foreach port $scan_clocks {
     puts "clock: gate $name of $count loads moved to the trunk"
   }
 }
+
+# move each gate of a register group to the centre of its registers
+# Placement put some by their enable logic, up to 1.5 mm from the registers that they clock, and the tree
+# below such a gate then came last of all at 7.5 ns.
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $clock_gate_cell || [string match ${spare_prefix}* [$gate getName]]} continue
+  set feeder [lindex [lmap pin [[[$gate findITerm CLK] getNet] getITerms] { expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]} }] 0]
+  if {$feeder eq "" || [[$feeder getMaster] getName] ne $clock_gate_cell} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $gate setPlacementStatus PLACED
+}
 detailed_placement
 
 # take the spare gates off their clocks while the trees are built
@@ -95,10 +117,26 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
+# lead the SRAM clock pins by a latency that the tree builds as skew
+# Each macro's build lead is given as a negative pin latency, so the tree taps the SRAM clocks that much
+# earlier than the registers. The tree removes the latency once it is built.
+dict for {master lead} $clock_sram_lead_build {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend pins [get_pins [$inst getName]/$clock_sram_pin]
+    }
+  }
+  if {![llength $pins]} {
+    error "clock: no clock pin of $master"
+  }
+  set_clock_latency [expr {-$lead}] $pins
+}
+
 # build both trees from the north gap
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_buffer $clock_leaf_buffer \
-  -max_slew $clock_max_slew
+  -max_slew $clock_max_slew -latency_as_skew
 hang_spare_gates $spare_gates
 set_propagated_clock [all_clocks]
 
@@ -110,6 +148,48 @@ foreach port $scan_clocks {
     $root setLocation $trunk_x $trunk_top
     $root setPlacementStatus PLACED
     puts "clock: root [$root getName] moved to the head of the trunk"
+
+    # move each buffer of the levels above the leaves halfway between its driver and its loads
+    # The tree builder put the first repeater below the root 1.3 mm away from both, a detour that every sink
+    # of the clock paid, and routed branches below the gates back and forth. Levels are taken from the root
+    # down, through the gates, which stay, so that each driver stands where it will stay.
+    set level [list $root]
+    while {[llength $level]} {
+      set next {}
+      foreach driver $level {
+        set output [lindex [lmap pin [$driver getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+        set loads [lmap pin [[$output getNet] getITerms] { expr {[$pin isInputSignal] ? [$pin getInst] : [continue]} }]
+        set inner [concat $clock_buffers $clock_root_buffer $clock_gate_cell]
+        if {[llength [lmap load $loads { expr {[[$load getMaster] getName] in $inner ? [continue] : $load} }]]} {
+          continue
+        }
+        set driver_box [$driver getBBox]
+        foreach buffer $loads {
+          if {[[$buffer getMaster] getName] eq $clock_gate_cell} {
+            lappend next $buffer
+            continue
+          }
+          set below [lindex [lmap pin [$buffer getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+          set sum_x 0
+          set sum_y 0
+          set count 0
+          foreach pin [[$below getNet] getITerms] {
+            if {![$pin isInputSignal]} continue
+            set box [[$pin getInst] getBBox]
+            incr sum_x [$box xCenter]
+            incr sum_y [$box yCenter]
+            incr count
+          }
+          if {!$count} continue
+          set x [expr {([$driver_box xCenter] + $sum_x / $count) / 2}]
+          set y [expr {([$driver_box yCenter] + $sum_y / $count) / 2}]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          lappend next $buffer
+        }
+      }
+      set level $next
+    }
   }
 }
 detailed_placement
@@ -121,7 +201,8 @@ set sinks [clock_sinks]
 set pin_box [[lindex [[$block findBTerm [lindex $scan_clocks 0]] getBPins] 0] getBBox]
 balance_clock_trees $sinks [expr {$trunk_x / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 40}] \
   {estimate_parasitics -placement}
-lead_sram_clocks $sinks {*}$clock_sram_lead_aim {estimate_parasitics -placement}
+lead_sram_clocks $sinks $clock_sram_lead_aim {estimate_parasitics -placement}
+cap_clock_insertion $sinks $clock_insertion_aim {estimate_parasitics -placement}
 detailed_placement
 
 # keep the spare flip-flops and gates from the repairs, now that the trees have taken their clock pins

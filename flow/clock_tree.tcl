@@ -99,21 +99,43 @@ proc balance_clock_trees {sinks x y update} {
   error "clock trees still $gap ns apart"
 }
 
-# lead each SRAM clock pin on the mean register arrival by lead_min to lead_max
+# mean midway arrival at the registers that capture an SRAM's read data, named rd_data beside the macro
+proc capture_arrival {pin scene} {
+  global clock_capture_registers
+  set wrapper [regsub {\.[^.]+$} [get_full_name [$pin instance]] ""]
+  set total 0.0
+  set count 0
+  foreach clock_pin [get_pins -of_objects [get_cells $wrapper.$clock_capture_registers] -filter "is_register_clock"] {
+    lassign [clock_arrival $clock_pin $scene] early late
+    set total [expr {$total + ($early + $late) / 2}]
+    incr count
+  }
+  if {!$count} {
+    error "no capture registers $wrapper.$clock_capture_registers"
+  }
+  expr {$total / $count}
+}
+
+# lead of an SRAM clock pin on its capture registers, midway arrivals at one corner
+proc sram_lead {pin scene} {
+  lassign [clock_arrival $pin $scene] early late
+  expr {[capture_arrival $pin $scene] - ($early + $late) / 2}
+}
+
+# lead each SRAM clock pin on its capture registers by its macro's range in aims
 # A pin that comes too late loses a delay buffer or has its clock gate hung one tree level higher, and one that
 # comes too early gets a delay buffer at the pin. A pin that one step would take across the aim stays.
-proc lead_sram_clocks {sinks lead_min lead_max update} {
+proc lead_sram_clocks {sinks aims update} {
   global scan_clocks clock_gate_cell clock_sram_delay_buffer
   set block [ord::get_db_block]
   set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   foreach sink [dict get $sinks sram] {
     lassign $sink clock pin
     set name [get_full_name $pin]
+    lassign [dict get $aims [sram_master $pin]] lead_min lead_max
     set last ""
     for {set step 0} {$step < 6} {incr step} {
-      set mean [mean_register_arrival $sinks $clock slow]
-      lassign [clock_arrival $pin slow] early late
-      set lead [expr {$mean - ($early + $late) / 2}]
+      set lead [sram_lead $pin slow]
       puts [format "clock: %s leads by %.3f ns" $name $lead]
       if {$lead >= $lead_min && $lead <= $lead_max} break
       set action [expr {$lead > $lead_max ? "later" : "earlier"}]
@@ -163,12 +185,16 @@ proc lead_sram_clocks {sinks lead_min lead_max update} {
   }
 }
 
-# whether the trees meet each other and every SRAM clock pin leads within the plan's range
+# master of the SRAM that a clock pin belongs to
+proc sram_master {pin} {
+  [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] getName
+}
+
+# whether the trees meet each other and every SRAM clock pin leads its capture registers within its range
 # The aim of the adjustments is narrower, but one delay buffer at an SRAM pin moves it by up to 0.2 ns once
 # routed, so holding the layout to the aim would only trade one side of it for the other.
 proc clocks_settled {sinks} {
   global scan_clocks clock_balance_tolerance clock_sram_lead clock_insertion_limit
-  lassign $clock_sram_lead lead_min lead_max
   set means {}
   foreach clock $scan_clocks {
     lappend means [mean_register_arrival $sinks $clock slow]
@@ -176,8 +202,8 @@ proc clocks_settled {sinks} {
   set settled [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] <= $clock_balance_tolerance}]
   foreach sink [dict get $sinks sram] {
     lassign $sink clock pin
-    lassign [clock_arrival $pin slow] early late
-    set lead [expr {[mean_register_arrival $sinks $clock slow] - ($early + $late) / 2}]
+    lassign [dict get $clock_sram_lead [sram_master $pin]] lead_min lead_max
+    set lead [sram_lead $pin slow]
     if {$lead < $lead_min || $lead > $lead_max} {
       set settled 0
     }
@@ -203,10 +229,41 @@ proc latest_register_arrival {sinks} {
   list $latest $latest_pin
 }
 
+# a buffer on the clock way of a pin that drives one clock buffer or gate and is driven by a buffer of
+# sg13g2_buf_8 or more, whose load stands within clock_repeater_reach of that driver
+proc padding_repeater {pin passed} {
+  global clock_gate_cell clock_buffers clock_repeater_reach clock_repeater_drivers
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  set net [[$inst findITerm [get_name $pin]] getNet]
+  while {$net ne "NULL"} {
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set input [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }] 0]
+    if {$input eq ""} break
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    set above [lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {[[$cell getMaster] getName] in $clock_buffers && [$cell getName] ni $passed && [llength $loads] == 1 &&
+        [[[lindex $loads 0] getMaster] getName] in [concat $clock_buffers $clock_gate_cell] && $above ne "" &&
+        [[$above getMaster] getName] in $clock_repeater_drivers} {
+      set from [$above getBBox]
+      set to [[lindex $loads 0] getBBox]
+      set reach [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / double($dbu)}]
+      if {$reach <= $clock_repeater_reach} {
+        return $cell
+      }
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # hold the insertion delay to the aim: while the latest register comes later, upsize the clock buffer of the
 # longest delay on its way from the clock port, one size at a time
 # Clock gates have one size, so the way goes through them. A buffer at the largest size, or one that a step
-# made no faster, is passed over.
+# made no faster, is passed over, and where none is left a repeater is taken out instead.
 proc cap_clock_insertion {sinks aim update} {
   global clock_upsize
   set block [ord::get_db_block]
@@ -242,8 +299,24 @@ proc cap_clock_insertion {sinks aim update} {
       }
       set net [$input getNet]
     }
+    # Where no buffer can grow, take out a repeater that the tree added for balance: a buffer with one load,
+    # within reach of a strong driver, so that the driver takes its load directly.
     if {$best eq ""} {
-      error [format "clock: the latest register comes at %.3f ns, over the aim of %.3f ns, and no buffer on its way can grow" $latest $aim]
+      set repeater [padding_repeater $pin $passed]
+      if {$repeater ne ""} {
+        puts [format "clock: latest register at %.3f ns; repeater %s taken out" $latest [$repeater getName]]
+        lappend passed [$repeater getName]
+        remove_clock_buffer $repeater
+        eval $update
+        continue
+      }
+    }
+
+    # Stop where no buffer on the way can change, and leave the figure to the clock report, which fails a tree
+    # over the insertion limit.
+    if {$best eq ""} {
+      puts [format "clock: the latest register stays at %.3f ns, over the aim of %.3f ns, since no buffer on its way can change" $latest $aim]
+      return
     }
     set master [[$best getMaster] getName]
     set larger [dict get $clock_upsize $master]
@@ -259,7 +332,7 @@ proc cap_clock_insertion {sinks aim update} {
       eval $update
     }
   }
-  error "clock: insertion still over the aim after 40 steps"
+  puts "clock: the latest register is still over the aim after 40 steps"
 }
 
 # clock port above a net, through buffers and at most one gate, with the gates passed
@@ -300,12 +373,26 @@ proc hang_spare_gates {gates} {
     set leaf [[$inst findITerm CLK] getNet]
     if {$leaf eq "NULL" || [dict exists $leaves $leaf]} continue
     lassign [clock_source $leaf] port passed
-    if {$port eq "" || [llength $passed] > 2} {
+    if {$port eq "" || [llength $passed] > 1} {
       dict set leaves $leaf {}
       continue
     }
     set root [expr {[llength $passed] ? [[[lindex $passed end] findITerm GCLK] getNet] : [[$block findBTerm $port] getNet]}]
     dict set leaves $leaf [list $port $root]
+  }
+  # leaves under a buffer that is fed by another buffer, with the net between them
+  # A gate on that net clocks its flip-flops with the leaf's registers. On a full leaf, or on a net that a group
+  # gate drives, they came a gate later than every register, the latest sinks of the tree.
+  set parents [dict create]
+  dict for {leaf source} $leaves {
+    if {![llength $source]} continue
+    set driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver eq "" || [[$driver getMaster] getName] eq $clock_gate_cell} continue
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    if {[llength $inputs] != 1} continue
+    set feeder [lindex [lmap iterm [[lindex $inputs 0] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$feeder eq "" || [[$feeder getMaster] getName] eq $clock_gate_cell} continue
+    dict set parents $leaf [lindex $inputs 0]
   }
   dict for {gate placed} $gates {
     set port [lindex [clock_source $placed] 0]
@@ -316,6 +403,7 @@ proc hang_spare_gates {gates} {
       if {![llength $source] || [lindex $source 0] ne $port} continue
       set sinks [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
       if {[llength $sinks] >= $clock_cluster_size} continue
+      if {![dict exists $parents $leaf] || [llength [[dict get $parents $leaf] getITerms]] > $clock_cluster_size} continue
       set kinds [expr {[lindex $source 1] eq $placed ? {any own} : {any}}]
       foreach sink $sinks {
         set sink_box [$sink getBBox]
@@ -333,8 +421,18 @@ proc hang_spare_gates {gates} {
     if {$leaf eq ""} {
       error "clock: no leaf of $port has room for [$gate getName]"
     }
-    [$gate findITerm CLK] connect $leaf
     set root [lindex [dict get $leaves $leaf] 1]
+    # Hang the gate on the net above the leaf where that net has room, because a gate on the leaf itself
+    # clocks its flip-flops one gate later than the leaf's registers, the latest sinks of the tree.
+    set driver [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver ne "" && [[$driver getMaster] getName] ne $clock_gate_cell} {
+      set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+      set parent [lindex $inputs 0]
+      if {[llength $inputs] == 1 && [llength [$parent getITerms]] <= $clock_cluster_size} {
+        set leaf $parent
+      }
+    }
+    [$gate findITerm CLK] connect $leaf
     set above [lindex [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }] 0]
     puts [format "clock: %s hangs on %s below %s, %.0f um from its nearest sink" [$gate getName] [$leaf getName] \
       [expr {$above eq "" ? $port : $above}] [expr {[dict get $nearest $kind] / double($dbu)}]]

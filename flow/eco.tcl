@@ -101,7 +101,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # balance the trees and lead the SRAM clock pins again, since the routed clock nets differ from their estimates
   balance_clock_trees $sinks $chain_x $chain_y {}
-  lead_sram_clocks $sinks {*}$clock_sram_lead_aim {}
+  lead_sram_clocks $sinks $clock_sram_lead_aim {}
   cap_clock_insertion $sinks $clock_insertion_aim {}
 
   # repair what the extraction shows

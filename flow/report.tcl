@@ -36,14 +36,16 @@ proc report_stage {out {extra {}}} {
   }
   lassign $scan_clocks core axi
   dict set figures clock_offset_ns [expr {[dict get $figures ${core}_mean_ns] - [dict get $figures ${axi}_mean_ns]}]
-  set leads {}
+  global history_macro coef_macro
+  set leads [dict create $history_macro {} $coef_macro {}]
   foreach sink [dict get $sinks sram] {
     lassign $sink clock pin
-    lassign [clock_arrival $pin slow] early late
-    lappend leads [expr {[dict get $figures ${clock}_mean_ns] - ($early + $late) / 2}]
+    dict lappend leads [sram_master $pin] [sram_lead $pin slow]
   }
-  dict set figures sram_lead_min_ns [tcl::mathfunc::min {*}$leads]
-  dict set figures sram_lead_max_ns [tcl::mathfunc::max {*}$leads]
+  foreach {kind master} [list history $history_macro coef $coef_macro] {
+    dict set figures ${kind}_lead_min_ns [tcl::mathfunc::min {*}[dict get $leads $master]]
+    dict set figures ${kind}_lead_max_ns [tcl::mathfunc::max {*}[dict get $leads $master]]
+  }
 
   # area and utilization
   set cell_area 0.0

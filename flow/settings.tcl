@@ -159,12 +159,32 @@ set clock_insertion_limit 2.65
 # The ECO holds the latest register to this aim by upsizing clock buffers on its way, each to the next size.
 set clock_insertion_aim 2.55
 set clock_upsize {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+# A repeater that the tree added for balance goes where its driver is at least this strong and reaches the
+# repeater's load within this many um.
+set clock_repeater_drivers {sg13g2_buf_8 sg13g2_buf_16}
+set clock_repeater_reach 200
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_tolerance 0.06
-set clock_sram_lead {0.5 0.7}
-# The tree aims inside the plan's range, since later repairs move the registers' mean by some 0.05 ns.
-set clock_sram_lead_aim {0.54 0.66}
+# SRAM clock lead on the mean arrival at the bank's own capture registers, by macro, as the specification
+# derives it for 7.5 ns
+set clock_sram_lead {
+  RM_IHPSG13_1P_1024x64_c2_bm_bist {1.2 1.8}
+  RM_IHPSG13_1P_512x64_c2_bm_bist {0.3 1.2}
+}
+# The aims lie inside the ranges and are wider than the 0.2 ns step of a delay buffer at the pin.
+set clock_sram_lead_aim {
+  RM_IHPSG13_1P_1024x64_c2_bm_bist {1.25 1.55}
+  RM_IHPSG13_1P_512x64_c2_bm_bist {0.45 0.75}
+}
+# The tree is built to the low end of each aim: the tree pads every register to the SRAM clock's arrival and
+# this lead, so a longer one only adds insertion delay.
+set clock_sram_lead_build {
+  RM_IHPSG13_1P_1024x64_c2_bm_bist 1.28
+  RM_IHPSG13_1P_512x64_c2_bm_bist 0.5
+}
+set clock_capture_registers rd_data*
 set clock_sram_delay_buffer sg13g2_buf_2
+set clock_sram_pin A_CLK
 set clock_setup_margin 0.05
 set clock_hold_margin 0.05
 # The SRAM inputs are repaired to 0.1 ns of hold beyond the constraints' 0.05 ns of uncertainty.

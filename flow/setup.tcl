@@ -52,6 +52,17 @@ proc read_constraints {} {
   # Shift mode times the reset inputs' hold against the tester's budget, which the functional constraints leave
   # out, so the flow times it too and hold repair reaches them.
   unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+  # Until the trees stand, each SRAM clock pin takes the lead that the tree will build as an ideal latency, so
+  # that placement and its repairs see the read stage as it will be, not 1.3 ns short.
+  if {![info exists ::clock_tree_built]} {
+    global clock_sram_lead_build clock_sram_pin
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $clock_sram_lead_build $master]} {
+        set_clock_latency [expr {-[dict get $clock_sram_lead_build $master]}] [get_pins [$inst getName]/$clock_sram_pin]
+      }
+    }
+  }
   check_constraints
 }
 if {[file extension $flow_input] eq ".odb"} {

@@ -75,15 +75,53 @@ if {[dict exists $means $core] && [dict exists $means $axi]} {
   puts [format "clock_report: %s registers %.3f ns after %s registers" $core $offset $axi]
 }
 
-# SRAM clock lead on the mean register arrival, per bank
-puts $report [format "\n%-40s %9s %9s" "SRAM clock pin" arrival lead]
-lassign $clock_sram_lead lead_min lead_max
+# SRAM clock lead on the bank's capture registers, per bank
+puts $report [format "\n%-40s %9s %9s %9s" "SRAM clock pin" arrival capture lead]
 foreach sink [lsort -index 1 [lmap sink [dict get $sinks sram] { list [lindex $sink 0] [get_full_name [lindex $sink 1]] }]] {
   lassign $sink clock name
+  lassign [dict get $clock_sram_lead [sram_master [get_pins $name]]] lead_min lead_max
   lassign [clock_arrival [get_pins $name] slow] early late
-  set lead [expr {[dict get $means $clock] - ($early + $late) / 2}]
-  puts $report [format "%-40s %9.3f %9.3f" $name [expr {($early + $late) / 2}] $lead]
-  puts [format "clock_report: %s leads by %.3f ns (plan %.1f to %.1f)" $name $lead $lead_min $lead_max]
+  set lead [sram_lead [get_pins $name] slow]
+  puts $report [format "%-40s %9.3f %9.3f %9.3f" $name [expr {($early + $late) / 2}] \
+    [capture_arrival [get_pins $name] slow] $lead]
+  judge [expr {$lead >= $lead_min && $lead <= $lead_max}] \
+    [format "%s leads by %.3f ns, bounds %.2f to %.2f ns" $name $lead $lead_min $lead_max]
+}
+
+# read stage of each bank at its clock slew and output load as built: the macro's clock-to-output on the worst
+# read path, the capture register's clock, and the least lead on the capture registers at which that path meets
+# setup
+puts $report [format "\n%-28s %7s %7s %8s %8s %8s %7s %7s %7s" bank "slew" "load" "to_dout" "sram_clk" \
+  "capture" "lead" "slack" "least"]
+set block [ord::get_db_block]
+foreach inst [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]] {
+  set name [string map {\\ ""} $inst]
+  set clock_pin [get_pins $name/$clock_sram_pin]
+  set clock [lindex [get_property $clock_pin clocks] 0]
+  set slew [get_property $clock_pin slew_max_rise]
+  set load 0.0
+  foreach pin [get_pins $name/A_DOUT*] {
+    with_output_to_variable text { report_net -digits 4 [get_nets -of_objects $pin] }
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> net_load]} {
+      error "clock_report: no load read on [get_full_name $pin]"
+    }
+    set load [expr {max($load, $net_load)}]
+  }
+  set path [lindex [find_timing_paths -path_delay max -from [get_pins $name/A_DOUT*] -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "clock_report: no read path from $name"
+  }
+  set slack [get_property $path slack]
+  set dout [lindex [get_property $path points] 0]
+  set sram_late [lindex [clock_arrival $clock_pin slow] 1]
+  set to_dout [expr {[get_property $dout arrival] - $sram_late}]
+  set capture_pin [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_register_clock"]
+  set capture_early [lindex [clock_arrival $capture_pin slow] 0]
+  set lead [sram_lead $clock_pin slow]
+  puts $report [format "%-28s %7.3f %7.4f %8.3f %8.3f %8.3f %7.3f %7.3f %7.3f" $name $slew $load $to_dout $sram_late \
+    $capture_early $lead $slack [expr {$lead - $slack}]]
+  judge [expr {$slack >= 0}] [format "%s read meets setup with %.3f ns at a lead of %.3f ns (least %.3f ns)" $name \
+    $slack $lead [expr {$lead - $slack}]]
 }
 close $report
 set channel [open $out.txt]
