@@ -53,12 +53,21 @@ foreach inst [$block getInsts] {
   }
 }
 set followers {}
+# Timing-driven placement may put a buffer between the stages, so the search passes buffers.
 foreach first $first_stages {
-  set output [[$first findITerm Q] getNet]
+  set nets [list [[$first findITerm Q] getNet]]
   set next {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [dict exists $flops [$iterm getInst]]} {
-      lappend next [$iterm getInst]
+  while {[llength $nets]} {
+    set output [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [dict exists $flops $load]} {
+        lappend next $load
+      } elseif {[string match $port_buffer_cells [[$load getMaster] getName]]} {
+        lappend nets [[lindex [lmap pin [$load getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+      }
     }
   }
   if {[llength $next] != 1} {
