@@ -25,7 +25,10 @@ set floorplan_aspect 1.4
 set floorplan_frozen_core {2664.48 1905.12}
 set floorplan_core_margin 10.0
 set floorplan_history_gap_min 80.0
-set floorplan_coef_channel 340.0
+# The channel was 340 um at release 1.3. The history buses of six banks meet the bank select and the MAC array
+# in it, and with the grade's extra multiply stage global routing overflowed by 34 to 52 tracks across its
+# centre, so it takes 40 um from each band between the coefficient and history banks.
+set floorplan_coef_channel 420.0
 set floorplan_halo 40.0
 set floorplan_history_rows {north {0 1 2} south {3 4 5}}
 set floorplan_coef_stack {upper 0 lower 1}
@@ -56,15 +59,16 @@ set regions_strip_density {history 0.7 coef 0.5}
 set regions_strip_rows_min 3
 set regions_strip_gap_rows 1
 set regions_channel_registers {{^u_mac_array\.} {^u_history\.col_[iq]\[} {^u_coef\.coef_word\[}}
-set regions_channel_density 0.5
+# 40% rather than 50% spreads the channel's cells, and the buses through them, along the spine.
+set regions_channel_density 0.4
 set regions_mouth_depth 60.0
 set regions_mouth_density 20
 set check_capture_distance 150.0
 set check_array_registers u_mac_array.*
-# At 50% density, and lower under the deeper coefficient strips, the channel spills 406 um past each end of the
-# coefficient banks (1,596 um for their 784 um), so the check lets the MAC array registers stand up to 420 um
+# At 40% density, with the two-stage multiply's registers, the channel spills 484 um past each end of the
+# coefficient banks (1,752 um for their 784 um), so the check lets the MAC array registers stand up to 500 um
 # past them.
-set check_channel_overhang 420.0
+set check_channel_overhang 500.0
 
 # power grid
 set pdn_rail_width 0.44
