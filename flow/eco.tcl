@@ -23,6 +23,35 @@ set chain_y [expr {[$pin_box yMin] / double($dbu) - 60}]
 for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
 
+  # give each SRAM pin that its wrapper ties high a tie cell of its own beside the pin
+  # Synthesis joins them to the registers' shared constant-1 net, whose repaired branch to a coefficient bank
+  # read 1.24 ns of slew at sign-off against the pin's 1 ns limit.
+  if {$round == 1} {
+    lassign [split $spare_tie_high /] tie_master tie_output
+    set ties 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach pin_name $eco_macro_tie_pins {
+        set iterm [$inst findITerm $pin_name]
+        set old [$iterm getNet]
+        if {$old ne "NULL" && [$old getWire] ne "NULL"} {
+          odb::dbWire_destroy [$old getWire]
+        }
+        $iterm disconnect
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] eco_tie_$ties]
+        set net [odb::dbNet_create $block eco_tie_$ties]
+        [$tie findITerm $tie_output] connect $net
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr ties
+      }
+    }
+    global_connect
+    puts "eco: $ties SRAM pins tied by cells of their own"
+  }
+
   # take out cells that drive nothing, and then the cells that fed only them; the nets that lose a load are
   # routed again
   # Placement no longer leaves such cells, so this is a guard. A net without a load has no parasitics, so the

@@ -212,6 +212,7 @@ set power_chip_offsets {VDD 50.0 VSS 100.0}
 # The platform's SRAM views state the read data's load limit in farads where the unit is pF, so the flow holds
 # those pins to the kit's 64 fF itself, with some room for the extraction.
 set eco_macro_output_load 0.064
+set eco_macro_tie_pins {A_DLY}
 set eco_macro_output_room 0.9
 set eco_limit_margin 5
 
