@@ -39,7 +39,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         $iterm disconnect
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] eco_tie_$ties]
-        set net [odb::dbNet_create $block eco_tie_$ties]
+        set net [odb::dbNet_create $block eco_tie_high_$ties]
         [$tie findITerm $tie_output] connect $net
         $iterm connect $net
         lassign [$iterm getAvgXY] found x y
