@@ -36,10 +36,16 @@ POWER_OPTIONS = --jobs 4 --sdc constraints/func.sdc --corner $(POWER_CORNER) \
 
 .PHONY: power-ratio power-ratio-selftest
 
+# Release 1.4's bars at the slow corner: 1.3.1's figures scaled by the clock (133.33 / 103) with 5% for the
+# grade's stages and upsizing.
+POWER_IDLE_MAX_MW ?= 1.22
+POWER_FULL48_MAX_MW ?= 15.2
+POWER_LIMITS = $(if $(filter slow,$(POWER_CORNER)),--idle-max-mw $(POWER_IDLE_MAX_MW) --full48-max-mw $(POWER_FULL48_MAX_MW))
+
 power-ratio:
 	@test -n "$(POWER_LIBRARY)" || { echo "power_ratio: POWER_CORNER must be slow or typ"; exit 1; }
 	python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --work $(POWER_DIR)/ratio $(POWER_OPTIONS)
+	  --work $(POWER_DIR)/ratio $(POWER_OPTIONS) $(POWER_LIMITS)
 
 # The full48 activity given as both runs must fail at 100%, and a missing idle activity must fail. Both take
 # the netlist and parasitics that the last ratio run simulated, which the activity belongs to.
@@ -66,4 +72,13 @@ power-ratio-selftest:
 	@grep -E 'power_ratio: FAIL' $(POWER_DIR)/selftest_missing.log
 	@grep -qF 'idle.saif is missing' $(POWER_DIR)/selftest_missing.log || \
 	  { echo "power-ratio-selftest: FAIL, the missing activity was not reported"; exit 1; }
+	@echo "power-ratio-selftest: the same activities against a full48 limit of 1 mW, expected to fail"
+	@if python3 scripts/power_ratio.py --netlist $(POWER_RUN_DIR)/netlist.v \
+	  $(if $(wildcard $(POWER_RUN_DIR)/parasitics.spef),--spef $(POWER_RUN_DIR)/parasitics.spef) \
+	  --work $(POWER_DIR)/selftest_limit $(POWER_OPTIONS) --full48-saif $(POWER_SELFTEST_SAIF) \
+	  --idle-saif $(POWER_RUN_DIR)/idle.saif --full48-max-mw 1 > $(POWER_DIR)/selftest_limit.log 2>&1; then \
+	  cat $(POWER_DIR)/selftest_limit.log; echo "power-ratio-selftest: FAIL, a full48 power over its limit passed"; exit 1; fi
+	@grep -E 'power_ratio: FAIL' $(POWER_DIR)/selftest_limit.log
+	@grep -qE 'full48 power [0-9.]+ mW is over 1 mW' $(POWER_DIR)/selftest_limit.log || \
+	  { echo "power-ratio-selftest: FAIL, the over-limit power was not reported"; exit 1; }
 	@echo "power-ratio-selftest: passed"

@@ -453,6 +453,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="macro simulation models")
     parser.add_argument("--cell-model", action="append", default=[], help="models of cells that Liberty leaves out")
     parser.add_argument("--limit", type=float, default=15.0, help="idle power as a percentage of full load")
+    parser.add_argument("--idle-max-mw", type=float, help="most idle standard-cell power in mW")
+    parser.add_argument("--full48-max-mw", type=float, help="most full48 standard-cell power in mW")
     parser.add_argument("--full48-saif", help="take this activity instead of simulating full48")
     parser.add_argument("--idle-saif", help="take this activity instead of simulating idle")
     parser.add_argument("--jobs", type=int, default=4)
@@ -525,6 +527,13 @@ def main():
     failures = []
     if ratio > arguments.limit:
         failures.append(f"the ratio {ratio:.2f}% is over {arguments.limit:g}%")
+    for name, limit in (("idle", arguments.idle_max_mw), ("full48", arguments.full48_max_mw)):
+        if limit is None:
+            continue
+        power_mw = figures[name]["cells"] * 1e3
+        say(f"{name} standard-cell power {power_mw:.4f} mW, limit {limit:g} mW")
+        if power_mw > limit:
+            failures.append(f"{name} power {power_mw:.4f} mW is over {limit:g} mW")
     return verdict(failures)
 
 
