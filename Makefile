@@ -338,13 +338,17 @@ doc/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # the whole sign-off: build the layout, run the sign-off command and the project's own checks on it, and go on
-# past a failure so that every result is known
+# past a failure so that every result is known. An own check that fails while signoff/pending lists its step
+# name is open rather than failed, as the sign-off command treats its own rows.
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 signoff:
-	@failed=""; passed=""; \
+	@failed=""; passed=""; open=""; \
 	step() { name=$$1; shift; echo "signoff: $$name"; \
-	  if "$$@"; then passed="$$passed $$name"; else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
+	  if "$$@"; then passed="$$passed $$name"; \
+	  elif grep -qE "^$$name[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$name"; \
+	    echo "signoff: $$name FAILED, open in signoff/pending"; \
+	  else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
 	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
 	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(LAYOUT_DIR) \
 	  -D design_json=$(DESIGN_JSON); \
@@ -363,6 +367,7 @@ signoff:
 	step views $(MAKE) --no-print-directory views; \
 	step views-selftest $(MAKE) --no-print-directory check-views-selftest check-views-layout-selftest; \
 	echo "signoff: passed:$${passed:- none}"; \
+	echo "signoff: open:$${open:- none}"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
 
