@@ -71,17 +71,6 @@ foreach port $scan_clocks {
       puts "clock: gate $name of $count loads moved to their centre"
       continue
     }
-    # A gate whose only load is an SRAM clock pin stands at the head of the trunk, so that its long way to the
-    # bank is gated and quiet in idle, and its free-running input stays short.
-    set sram_loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
-      expr {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock] ? 1 : [continue]}
-    }]
-    if {[llength $sram_loads] == $count} {
-      $gate setLocation $trunk_x $trunk_top
-      $gate setPlacementStatus PLACED
-      puts "clock: gate $name of its SRAM moved to the head of the trunk"
-      continue
-    }
     set down_y [expr {min(max($load_y, $trunk_y), $trunk_top)}]
     set across_x [expr {min(max($load_x, $trunk_x), $trunk_end)}]
     if {hypot($load_x - $trunk_x, $load_y - $down_y) <= hypot($load_x - $across_x, $load_y - $trunk_y)} {
