@@ -142,7 +142,7 @@ both edges. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``axi_rst_n`` f
 reset the block writes its whole history to zero, which takes 1,024 core cycles before
 ``cell_ready`` rises.
 
-Each reset input must reach its synchronizer within 9.7 ns. The Liberty models cannot carry that
+Each reset input must reach its synchronizer within 7.5 ns (9.7 ns up to release 1.3.1). The Liberty models cannot carry that
 bound, since it ignores clock latency, and show an ordinary setup arc instead. Bound each reset
 from its source to the block's pin in the chip's own constraints.
 
@@ -233,17 +233,18 @@ gained or lost a pin, keeps new wiring off the layers in ``ECO_HELD_LAYERS`` (Me
 cures antennas by metal bridges alone, and stops if a cell of the base moved or changed, a touched
 net lacks its one driver or its load, an edited cell has an open input, the router leaves a
 violation or the result misses setup or hold. ``make eco-masks`` lists the nets and layers that
-changed, which are the masks to order. Sign the result off with a ``[frozen]`` table that keeps
-``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` and whose ``layers`` names the
-layers that must stay unchanged, and with ``files.synth`` the synthesized new RTL, so that the
-equivalence checks prove the patched netlist against it. ``make eco-diff`` lists the points at which
+changed, which are the masks to order. Sign the result off with the patch's own configuration, ``signoff/enid_che_eco.toml``, whose
+``[frozen]`` table keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` of the
+layout in ``base_dir`` and whose ``layers`` names the layers that must stay unchanged, with
+``files.synth`` the synthesized new RTL, so that the equivalence checks prove the patched netlist
+against it (``signoff run signoff/enid_che_eco.toml -D flow_dir=PATCHED -D base_dir=BASE``). ``make eco-diff`` lists the points at which
 the new RTL's netlist differs from the base's, which is where the patch must act. ``make eco-trial``
 runs the stage on a patch that changes no function and the frozen check on its result (record "Spare
 cells").
 
-Release 1.3.1 is built this way: ``make check-base`` builds release 1.3 from its commit and
-compares its GDS with the 1.3 release's, and ``make eco-patch`` with its defaults applies
-``eco/coef_access_once.patch`` to it (record "Metal-only ECO").
+Release 1.3.1 was built this way on release 1.3's layout, and is built from its own commit (record
+"Metal-only ECO"). From release 1.4 ``ECO_BASE`` defaults to the flow's own finished layout, and every
+spare cell is free again.
 
 Low power use
 -------------

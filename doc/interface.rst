@@ -15,7 +15,10 @@ Release 1.2 added clock gates inside the block and changed nothing that this doc
 Every port's cycle behaviour, every register and the reset timing are as in release 1.1. Releases
 1.3 and 1.3.1 change nothing at the ports either: 1.3 added spare cells, and 1.3.1 issues each AXI
 coefficient access to its memory bank once instead of up to five times, with the AXI response in the
-same cycle as before and the estimate reads unchanged.
+same cycle as before and the estimate reads unchanged. Release 1.4 is the 133 MHz speed grade
+(``clk`` 7.5 ns, ``axi_clk`` 15.0 ns). Its multiply takes one more pipeline stage, so every estimate
+leaves the east port one core cycle later than before. Every other port's cycle behaviour, every
+AXI answer time and every estimate value stay as they were.
 
 Ports
 -----
@@ -309,7 +312,10 @@ Timing and throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
 An estimate takes ``W`` cycles of the MAC array, and a gain reference inside its lattice one more
-cycle for its pilot write. The peak rate is therefore one estimate every 22 core cycles at ``N`` = 3.
+cycle for its pilot write. The peak rate is therefore one estimate every 22 core cycles at ``N`` = 3,
+6.06 M/s at 133.33 MHz. In the testbench's workload run, which starts from an idle block with
+``est_ready`` high, the first estimate leaves 60 core cycles after its cell's transfer at release 1.4
+(59 cycles up to release 1.3.1). The latency is given for orientation: no handshake depends on it.
 The block starts an estimate only when the four-entry output FIFO can take every estimate in
 flight, so a low ``est_ready`` stops the estimates and then ``cell_ready``, never a half-done
 estimate. The block holds at most eight cells of enabled streams whose estimates have not left

@@ -7,7 +7,9 @@ of the gain-reference pilots of each stream, and computes for each cell a comple
 with a real 4 x 16 interpolation filter over that history. An echo-spread tracker picks each
 stream's filter class. The block is one flat hard macro on IHP SG13G2, named ``enid_che`` as RTL
 top module, sign-off level and layout, with 52,264 standard cells at ``N`` = 3 (planned at about
-32,000) and eight SRAM macros. It runs at 103 MHz at the slow corner (1.08 V, 125 C).
+32,000) and eight SRAM macros. From release 1.4 it runs at the 133 MHz speed grade, 133.33 MHz
+(7.5 ns) at the slow corner (1.08 V, 125 C), which serves the 103 MHz grade of earlier releases as
+well.
 
 What you see at the ports and in the registers is defined in the Enid-CHE interface document. This
 document gives the design behind it, its sizes and its margins.
@@ -63,18 +65,22 @@ alternate.
    * - ``N``
      - ``W``
      - peak rate at 103.008 MHz
+     - peak rate at 133.33 MHz
      - filters in 1,024 coefficient words
    * - 3
      - 22
      - 4.68 M/s
+     - 6.06 M/s
      - 46
    * - 4
      - 16
      - 6.44 M/s
+     - 8.33 M/s
      - 64
    * - 5
      - 14
      - 7.36 M/s
+     - 9.52 M/s
      - 73
 
 48 DRM+ streams need 48 x 213 cells every 2.5 ms, 4.09 M/s. Every ``N`` from 3 to 5 covers it,
@@ -85,14 +91,15 @@ synthesis are in the run records.
 Pipeline
 --------
 
-The datapath is pipelined for 9.708 ns. The history read is the longest stage and holds no logic:
-the read data is captured in a flip-flop at each DOUT pin, and the crossbar works in the next
-cycle.
+The datapath is pipelined for 7.5 ns (9.708 ns up to release 1.3.1). The history read is the longest
+stage and holds no logic: the read data is captured in a flip-flop at each DOUT pin, and the crossbar
+works in the next cycle.
 
 For one cell: port register, skid buffer, stream lookup, ramp, rotation (four stages), scheduler
 set-up (position, window, lattice position, filter index), then ``W`` issue cycles. Each issue
 cycle passes through the bank pin registers, the SRAM read, the capture registers, the crossbar
-into the column operand registers, the multiply, the column sum and the accumulator. After the
+into the column operand registers, the multiply (two stages from release 1.4), the column sum and
+the accumulator. After the
 last cycle the accumulator is rounded, rotated back by the ramp (four stages), queued in the
 output FIFO and registered at the east port.
 
@@ -251,11 +258,11 @@ Clocks, resets and modes
      - notes
    * - ``clk``
      - clock on port ``clk``
-     - 9.708 ns
+     - 7.5 ns (9.708 ns at the 103 MHz grade)
      - core, datapath and all eight SRAMs
    * - ``axi_clk``
      - clock on port ``axi_clk``
-     - 19.416 ns
+     - 15.0 ns (19.416 ns)
      - AXI slave and register file; ``clk`` divided by 2 outside, rising edges aligned
    * - ``func``
      - mode
@@ -301,7 +308,7 @@ The unit gates in ``enid_che`` take their enable from the unit's inputs and neve
 own gated registers. A count restarts at every input and holds the enable for a linger after the
 inputs fall, so that the unit's pipeline drains: ``PILOT_LINGER`` (``ROT_LATENCY`` + 3 = 8
 cycles), ``HISTORY_LINGER`` (``HISTORY_LATENCY`` + 1 = 5 cycles, used by the coefficient store as
-well) and ``MAC_LINGER`` (``MAC_LATENCY`` + 1 = 5 cycles). The output stage and the scheduler
+well) and ``MAC_LINGER`` (``MAC_LATENCY`` + 1 = 6 cycles). The output stage and the scheduler
 report their activity from a register (``busy`` and ``active``) instead. The coefficient store
 needs its gate to pass one edge after ``acc_req`` falls, which clears the access's sent mark before
 the next request, and at least 3 cycles of linger for its estimate reads to reach ``coef_word``.
@@ -352,7 +359,7 @@ with its width and its enable's duty in the full48 and workload runs.
      - ``clk``
      - MAC array
      - a MAC cycle issued
-     - 5
+     - 6
      - core, AXI
    * - ``u_gate_output_stage``
      - ``clk``
@@ -396,8 +403,14 @@ with its width and its enable's duty in the full48 and workload runs.
      - an answer loaded
      - 0
      - no
-   * - ``u_macro_gate`` of each bank, 6 and 2
-     - history or coefficient clock
+   * - ``u_macro_gate`` of each history bank, 6
+     - ``clk``
+     - SRAM clock pin
+     - an access in the pin registers, and the enable of ``u_gate_history``
+     - 0
+     - no
+   * - ``u_macro_gate`` of each coefficient bank, 2
+     - coefficient clock
      - SRAM clock pin
      - an access in the pin registers
      - 0
@@ -463,10 +476,16 @@ with its width and its enable's duty in the full48 and workload runs.
      - a valid entering that stage
      - 0
      - no
+   * - ``u_mac_array.u_partial_gate``
+     - MAC array clock
+     - partial products of the columns, first and last flags, tag
+     - a MAC cycle issued (``in_valid``)
+     - 0
+     - no
    * - ``u_mac_array.u_product_gate``
      - MAC array clock
-     - column products, first and last flags, tag
-     - a MAC cycle issued (``in_valid``)
+     - column products, flags, tag
+     - a valid partial product stage
      - 0
      - no
    * - ``u_mac_array.u_sum_gate``
@@ -731,7 +750,10 @@ macros at 53% give 5.08 mm2, which is 2,664 x 1,905 um at 1.4:1. The outline fro
 The coefficient banks stand at the centre of the spine, bank 0 (R0) above bank 1 (MX), with their
 pins facing each other across a channel that holds the MAC array, the crossbar and the coefficient
 registers. The channel was sized from the first synthesis: those units need about 134,500 um2,
-which at 65% local density over the banks' width of 784 um gives 340 um. The input registers, skid
+which at 65% local density over the banks' width of 784 um gave 340 um. From release 1.4 it is 420
+um. The six banks' history buses meet the bank select, the column registers and the MAC array in it,
+and with the grade's extra multiply stage global routing overflowed by 34 to 52 tracks across its
+centre (record "Speed grade 133 MHz"). The input registers, skid
 buffer, pilot unit, tracker and scheduler lie in the west part of the spine, with the input
 registers at the west pins. The output stage lies in the east part, with its registers at the east
 pins. The AXI slave and register file lie under the north gap between banks 0 and 1, where the AXI,
@@ -741,8 +763,9 @@ Read-capture and per-bank address and data registers lie along each macro's pin 
 placement regions cut by pin position, so that every capture register stands over the ``DOUT`` pin
 that it captures; the history strips are packed to 70% and the coefficient strips to 50%, since the
 channel's traffic meets the coefficient banks' pin edges. A region in the channel holds the MAC array,
-the column operand registers and the coefficient word, packed to 50% and spilling sideways into the
-spine as far as it needs (1,596 um wide as built, 406 um past each end of the banks). Every macro has
+the column operand registers and the coefficient word, packed to 40% (50% up to release 1.3.1) and
+spilling sideways into the spine as far as it needs (1,752 um wide as built at release 1.4, 484 um
+past each end of the banks). Every macro has
 a halo of 40 um, and no logic stands between a macro and the core
 edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the block.
 
@@ -772,10 +795,10 @@ edge. Signals route on Metal1 to TopMetal1, and TopMetal2 holds no shape of the 
      - 784.48 x 191.34 um, x = 950.08 um, under the middle history banks
      - the PDK's 512x64 macro
    * - channel between coefficient banks
-     - 340.00 um
-     - the MAC array, crossbar and coefficient registers at 65% local density
+     - 420.00 um (340.00 um up to release 1.3.1)
+     - the MAC array, crossbar and coefficient registers, with room for the history buses
    * - space between coefficient and history banks
-     - 254.76 um on each side
+     - 214.76 um on each side
      - the spine less both coefficient banks and the channel, halved
    * - halo around every macro
      - 40 um
@@ -884,26 +907,33 @@ AXI port polling only the trunks, the skid buffer, the AXI front end and the syn
 clocked. The tree aims at 150 ps of slew at the slow corner. Its leaves gather up to eight sinks, the
 fanout limit, within 150 um, and are driven by ``sg13g2_buf_2``; the levels above use
 ``sg13g2_buf_4`` to ``sg13g2_buf_16``. A chain of buffers at the root of the earlier tree balances the
-two trees to each other, since paths between them are timed. Each SRAM clock pin is brought 0.5 to
-0.7 ns ahead of the mean register arrival by a delay buffer at the pin or by hanging its clock gate
-one level earlier. On the routed layout, the ECO holds the latest register to 2.55 ns by upsizing the
-clock buffer of the longest delay on its way, so that the insertion delay stays under 2.65 ns on
-both clocks.
+two trees to each other, since paths between them are timed. Each SRAM clock pin leads its bank's
+capture registers by the lead of the timing plan, which the tree builds as skew and a delay buffer at
+the pin or a clock gate hung one level earlier trims. Once the trees stand, their levels above the
+leaves move halfway between their drivers and their loads, which takes out detours of the tree
+builder's placement. The ECO, and from release 1.4 the clock stage too, holds the latest register to
+2.55 ns by upsizing the clock buffer of the longest delay on its way, or where none can grow by taking
+out a repeater that the tree added for balance beside a strong driver, so that the insertion delay
+stays under 2.65 ns on both clocks.
 
 The gates by load enable of release 1.2 hang below the unit gates as sinks of the unit trees, and
 placement puts each beside its registers, since it is timed and connected like any other cell. The
 tree builder then builds each gate's own leaves from its registers, in clusters of up to eight sinks
 within 150 um, the same as the other leaves. A gated register therefore sits one gate deeper than
 before. The leaves below a gate are short, and the mean depth from a clock port to a register rose
-from 11.4 to 11.75 cells, the deepest from 12 to 14. The one new gate whose clock is the ``clk`` port, ``u_cell_input.u_dropped_gate``, is
+from 11.4 to 11.75 cells, the deepest from 12 to 14. From release 1.4 each of these gates is moved to
+the centre of its registers before the trees are built, since placement put some by their enable
+logic, up to 1.5 mm from their registers. The one new gate whose clock is the ``clk`` port, ``u_cell_input.u_dropped_gate``, is
 moved to the trunk with the unit gates, so that only its gated clock runs to the west pins and no
 branch of ``clk`` toggles there in idle.
 
 The 81 spare gates of release 1.3 stay out of the tree builder, which would give them leaves of their
 own between the clusters: built that way, the clock network drew 0.31 mW more at full load. Once the
 trees stand, each spare gate joins the nearest leaf with room below the fanout limit that stems from
-its clock port through one or two gates, the leaf below the unit gate that placement chose where one
-lies within 30 um of the nearest. Half of them stand within 24 um of a sink of their leaf. Since
+its clock port through at most one gate (two up to release 1.3.1), the leaf below the unit gate that
+placement chose where one lies within 30 um of the nearest. From release 1.4 it hangs on the net
+above that leaf where that net has room, so that its flip-flops come no later than the leaf's own
+registers. Half of them stand within 24 um of a sink of their leaf. Since
 their enables hold only in a reset, only their clock pins load the trees.
 
 As built (release 1.3), the insertion delay to every sink at the slow corner is 2.503 ns on ``clk``
@@ -920,11 +950,12 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``) and every clock gate 
 driven by ``scan_en`` (``sg13g2_slgcp_1``). There are eight chains, balanced within each clock, none
 mixing the two clocks and none ending on a synchronizer's first stage. The scan ports stand in the
 RTL, with ``scan_out`` tied low until the chains are stitched after the first global placement.
-The stitching balances the design's flip-flops: 1,065 or 1,066 of ``clk`` on each of chains 0 to 4,
-and 877 of ``axi_clk`` on each of chains 5 to 7. The 162 spare flip-flops then join the chain of
-their clock nearest them, so the chains hold 1,080 to 1,107 flip-flops on ``clk`` and 880 to 892 on
-``axi_clk`` (release 1.3). While ``scan_en`` is 0, the scan inputs are ignored and may toggle, and functional mode
-times them with a 3.9 ns budget against both clocks.
+Once the spare cells are placed, the chains are stitched again by location with every scan
+flip-flop of each clock, the spare flip-flops included, so that the chains of a clock differ by at
+most 1% of the longest (``make check-floorplan``). Up to release 1.3.1 the spares joined the chain
+nearest them after the stitching, and the chains of ``clk`` ranged from 1,080 to 1,107 flip-flops.
+While ``scan_en`` is 0, the scan inputs are ignored and may toggle, and functional mode times them
+with a 3.9 ns budget against both clocks.
 
 Metal-only patch
 ----------------
@@ -985,6 +1016,12 @@ coefficient access to its bank exactly once. Design review row A1 calls for it: 
 an access in every cycle of its request, up to five full accesses of a 512x64 bank for one word.
 No port changes its cycle behaviour. The change is made in metal on release 1.3's spare cells (see
 Metal-only patch).
+
+Release 1.4 changed the RTL twice for the 133 MHz grade, both times by the timing plan and its
+review. The MAC column multiply takes two stages (the first try's path report: +0.016 ns before
+sign-off's extraction), and each history macro gate takes the core clock with the unit gate's
+enable ANDed with its own, the same gated clock one gate earlier (design review T8). An estimate
+leaves one core cycle later; no other port changes its cycle behaviour.
 
 Release 1.3 changed no RTL: the spare cells enter the netlist in placement.
 
@@ -1063,14 +1100,15 @@ Figures are from the release run of release 1.3.1 (``make release`` from a clean
 Sign-off
 --------
 
-``make signoff`` builds release 1.3's layout from its commit and checks it against that release's
-GDS, applies the patch, and runs ``signoff run signoff/enid_che.toml`` and the project's own scripts
-on the patched layout: the mask list, four-state simulation of the RTL and final netlist, scan shift
-through every chain, the clock report (insertion delay to every sink, the two trees' offset and the
-SRAM clock leads), the gating slack report, the floorplan check on the base's placement, the spare
-check with the patch, the TopMetal2 check, the idle power ratio, the power breakdown, the supply
-current density, and the views with their check. ``make release`` adds the sign-off command's
-release bars.
+``make signoff`` builds the layout with the flow, and runs ``signoff run signoff/enid_che.toml``
+and the project's own scripts on it: four-state simulation of the RTL and final netlist, scan shift
+through every chain, the clock report (insertion delay to every sink, the two trees' offset, the SRAM
+clock leads and each bank's read slack), the gating slack report, the floorplan check on the placed
+design, the spare check, the TopMetal2 check, the idle power ratio with the grade's power bars, the
+power breakdown, the supply current density, and the views with their check. ``make release`` adds
+the sign-off command's release bars. Up to release 1.3.1 it built release 1.3's layout from its
+commit and signed off the patched layout instead. A metal-only patch of the 1.4 layout is signed off
+with its own configuration, ``signoff/enid_che_eco.toml``, which adds the ``[frozen]`` table.
 
 No run analyses crosstalk or noise, electromigration on signal nets, the inside of the SRAMs (DRC
 and LVS take them as black boxes) or the PDK's density rules. The PDK's extra DRC rules are left
