@@ -4,8 +4,10 @@ Enid-CHE integration notes
 Enid-CHE is delivered as one flat hard macro, ``enid_che``, for IHP SG13G2. These notes give what
 you need to place it in the receiver chip: its views, pins, clocks, resets, supplies, power and test
 access. The behaviour at the ports is in the Enid-CHE interface document. Figures come from the
-release run named in the Enid-CHE 1.3.1 release notes (commit 0f6bb3d) unless a sentence names
-another run.
+release run named in the Enid-CHE 1.4 release notes (commit 2e506d9) unless a sentence names another
+run. Release 1.4 is the 133 MHz grade, ``clk`` at 7.5 ns and ``axi_clk`` at 15.0 ns, and it is not
+signed off at the grade: its sign-off power and idle power stand in signoff/pending. Release 1.3.1
+(commit 0f6bb3d) stays the signed-off 103 MHz release, and its notes give its figures.
 
 Views
 -----
@@ -79,7 +81,9 @@ Clocks and port budgets
 -----------------------
 
 ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the block's pins, since
-paths between the two clocks are timed as synchronous. Each clock's insertion delay is at most
+paths between the two clocks are timed as synchronous. The views and the SDC are at the grade's
+periods, 7.5 ns and 15.0 ns. The SRAM clock pins come earlier than the registers by design (the
+history banks 1.32 to 1.49 ns, the coefficient banks 0.52 to 0.59 ns), inside the block. Each clock's insertion delay is at most
 2.65 ns at the slow corner to every sink, SRAM clock pins included, and the two trees are balanced
 to each other:
 
@@ -90,11 +94,11 @@ to each other:
      - insertion delay, slow corner
      - mean arrival at the registers, slow corner
    * - ``clk``
-     - 2.540 ns
-     - 2.223 ns
+     - 2.618 ns
+     - 2.349 ns
    * - ``axi_clk``
-     - 2.460 ns
-     - 2.278 ns
+     - 2.537 ns
+     - 2.320 ns
 
 Balance the neighbouring registers to the mean arrival. The block's budgets count from there, and it
 leaves outside:
@@ -153,8 +157,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply
 vertical TopMetal1 straps, 2.2 um wide, a VDD and VSS pair every 75.6 um over the whole core. The
 chip grid must feed them from horizontal TopMetal2 straps. The block's IR-drop figures assume a
 TopMetal2 strap of each net every 100 um, with every crossing of a TopMetal1 strap and a TopMetal2
-strap of the same net a feed point. On that grid the block's own static drop is 0.094% at the
-workload's power, against 3%. The chip's drop from its pads to those crossings comes on top.
+strap of the same net a feed point. On that grid the block's own static drop at the workload's
+power at 133.33 MHz is 0.31% on VDD and 0.21% on VSS, against 3%. The chip's drop from its
+pads to those crossings comes on top.
 
 Power
 -----
@@ -166,22 +171,24 @@ Power
      - value
      - run
    * - full load, 48 streams, standard cells
-     - 11.16 mW (11.01 mW at release 1.2, 16.38 mW at release 1.1, 17.80 mW at release 1.0)
+     - 14.34 mW at 133.33 MHz (11.16 mW at 103 MHz at release 1.3.1, 11.01 mW at release 1.2, 16.38 mW
+       at release 1.1, 17.80 mW at release 1.0)
      - ``full48`` testbench run on the final netlist with parasitics, slow corner (``make
        power-breakdown``, and ``make power-ratio`` alike)
    * - idle, every stream disabled, AXI polling, standard cells
-     - 0.90 mW (8.0% of full load; 0.85 mW at release 1.2)
+     - 1.415 mW, 9.86% of full load, over the grade's 1.22 mW (0.90 mW at 103 MHz at release 1.3.1)
      - ``idle`` testbench run, the same way (``make power-ratio``)
    * - sign-off power, SRAMs included
-     - 19.40 mW (19.44 mW at release 1.3, 19.24 mW at release 1.2, 26.29 mW at release 1.1, 28.16 mW
-       at release 1.0)
+     - 29.23 mW at 133.33 MHz, over the grade's 26.4 mW (19.40 mW at 103 MHz at release 1.3.1, 19.44 mW
+       at release 1.3, 19.24 mW at release 1.2, 26.29 mW at release 1.1, 28.16 mW at release 1.0)
      - ``workload`` testbench run, sign-off power check at the typical corner
    * - supply current
-     - 16.2 mA on each of ``VDD`` and ``VSS``
+     - 24.4 mA on each of ``VDD`` and ``VSS``
      - the sign-off power at 1.2 V
 
 The current is an average over the workload run. The block's supply wires and vias carry it at
-0.19 of the PDK's DC current-density limits at most (``make check-current-density``), so the
+0.55 of the PDK's DC current-density limits at most, on a cell's Metal1 supply pin, and the rails at
+0.33 (``make check-current-density``), so the
 chip grid needs no more than the TopMetal2 straps above to carry it. ``make power-breakdown`` gives
 the power of each unit and of each group of cells (clock network, registers, logic, repair buffers,
 SRAMs) for the full48 and workload runs.
@@ -190,16 +197,17 @@ Test
 ----
 
 ``scan_mode`` = 1 bypasses both reset synchronizers and ``scan_en`` = 1 shifts the eight chains at
-up to 25 MHz. Chains 0 to 4 are on ``clk``, with 1,080 to 1,107 flip-flops each, and chains 5 to 7
-on ``axi_clk``, with 880 to 892 each, the spare flip-flops among them. No chain mixes the two clocks. In functional use tie ``scan_en`` and
+up to 25 MHz. Chains 0 to 4 are on ``clk``, with 1,154 or 1,155 flip-flops each, and chains 5 to 7
+on ``axi_clk``, with 887 or 888 each, the spare flip-flops among them. The longest takes 1,155 x 40
+ns = 46.2 us to shift. No chain mixes the two clocks. In functional use tie ``scan_en`` and
 ``scan_mode`` to 0. ``scan_in[7:0]`` may then toggle, since the scan multiplexers ignore them,
 and ``scan_out[7:0]`` stay at 0. Every clock gate opens while ``scan_en`` is 1.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers hold 81 clusters of spare cells, spread so that every register stands within
-150 um of a spare flip-flop. Each cluster holds two scan flip-flops behind a clock gate, two
+The base layers hold 88 clusters of spare cells (81 up to release 1.3.1, as the cover of each
+placement gives), spread so that every register stands within 150 um of a spare flip-flop. Each cluster holds two scan flip-flops behind a clock gate, two
 inverters, a NAND2, a NOR2, an AND-OR-invert, a 2:1 multiplexer, an XOR2, a ``sg13g2_buf_4`` and
 its tie cells, all named ``spare_NN_KIND`` (for example ``spare_47_flop0``, ``spare_47_gate0``,
 ``spare_47_nand0``), fixed and ``dont_touch``. The specification gives the mix and how the clusters

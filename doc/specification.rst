@@ -936,10 +936,19 @@ above that leaf where that net has room, so that its flip-flops come no later th
 registers. Half of them stand within 24 um of a sink of their leaf. Since
 their enables hold only in a reset, only their clock pins load the trees.
 
-As built (release 1.3), the insertion delay to every sink at the slow corner is 2.503 ns on ``clk``
-and 2.401 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.038 ns apart, and the
-SRAM clock pins lead the mean by 0.561 to 0.615 ns (``make clock-report``). The clock network holds
-2,616 buffers, inverters and gates (2,416 at release 1.2), the 266 gates among them, and draws 3.84
+As built at release 1.4, the insertion delay to every register at the slow corner is 2.618 ns on
+``clk`` and 2.537 ns on ``axi_clk``, the two trees' mean register arrivals lie 0.029 ns apart, the
+history SRAM clock pins lead their capture registers by 1.323 to 1.486 ns and the coefficient pins
+by 0.517 to 0.588 ns, and every bank's read meets setup by 0.269 to 0.460 ns (``make clock-report``
+in the release run). The clock network holds 2,718 buffers and gates, more of the buffers
+``sg13g2_buf_16`` than before, and draws 5.76 mW of full48's 14.34 mW of standard-cell power at the
+slow corner (``make power-breakdown``). Its free-running part has grown from 9.8 mm to 17.2 mm of
+wire, which shows in the idle power (record "Speed grade 133 MHz", Power).
+
+As built at release 1.3, the insertion delay to every sink at the slow corner was 2.503 ns on ``clk``
+and 2.401 ns on ``axi_clk``, the two trees' mean register arrivals lay 0.038 ns apart, and the
+SRAM clock pins led the mean by 0.561 to 0.615 ns (``make clock-report``). The clock network held
+2,616 buffers, inverters and gates (2,416 at release 1.2), the 266 gates among them, and drew 3.84
 mW of full48's standard-cell power at the slow corner (``make power-breakdown``), against 3.73 mW at
 release 1.2, 4.63 mW at release 1.1 and 5.99 mW at release 1.0.
 
@@ -1033,8 +1042,8 @@ changed, and the design review's rows G1 to G3 cover the change.
 How the targets were met
 ------------------------
 
-Figures are from the release run of release 1.3.1 (``make release`` from a clean checkout of commit
-0f6bb3d, 2026-12-26) unless a row names another run.
+Figures are from the release run of release 1.4 (``make release`` from a clean checkout of commit
+2e506d9, 2026-12-26) unless a row names another run. Release 1.3.1's notes give the 103 MHz figures.
 
 .. list-table::
    :header-rows: 1
@@ -1043,14 +1052,15 @@ Figures are from the release run of release 1.3.1 (``make release`` from a clean
    * - target
      - how it was met
      - result
-   * - 103 MHz core clock, 0.3 ns setup uncertainty
+   * - 133.33 MHz core clock, 0.3 ns setup uncertainty (103 MHz up to 1.3.1)
      - ``N`` = 3 MAC columns; the history read stage kept free of logic; capture registers held at
-       the SRAM pins by placement regions; SRAM clock pins led by 0.5 to 0.7 ns
-     - setup slack +1.795 ns at the slow corner
-   * - hold, 50 ps, fast corner too
+       the SRAM pins by placement regions; SRAM clock pins led by 1.2 to 1.8 ns (history) and 0.3 to
+       1.2 ns (coefficient), built as skew; the multiply in two stages (1.4)
+     - setup slack +0.051 ns at the slow corner (``est_ready`` into the output port gate)
+   * - hold, 50 ps, fast corner too, kept at +0.08 ns
      - repair at both corners in the flow, the reset inputs included as shift mode times them, and
        to 0.09 ns in the ECO on extracted parasitics
-     - hold slack +0.107 ns
+     - hold slack +0.092 ns
    * - port budgets
      - budgets counted from the mean clock arrival; port registers at the pins
      - met on every port; port register skew within the sign-off bound
@@ -1062,40 +1072,43 @@ Figures are from the release run of release 1.3.1 (``make release`` from a clean
      - no TopMetal2 shape
    * - static IR drop 3%
      - TopMetal1 straps every 75.6 um, joined to the rails and to Metal5 over the SRAMs
-     - 0.094% at the workload's power
+     - 0.31% on VDD and 0.21% on VSS at the workload's power
    * - insertion delay 2.65 ns (since 1.1; 2.7 ns at 1.0)
-     - trees rooted at the north gap, unit gates on a trunk, gates by load enable beside their
-       registers, spare gates on existing leaves, 150 ps slew aim, the ECO's cap at 2.55 ns
-     - clk 2.503 ns, axi_clk 2.401 ns
-   * - idle power, 1.3: at most 0.90 mW and 15%
+     - trees rooted at the north gap, unit gates on a trunk, gates by load enable at their registers'
+       centre, levels above the leaves straightened, spare gates above leaves, 150 ps slew aim, the
+       cap at 2.55 ns after the tree and in the ECO
+     - clk 2.618 ns, axi_clk 2.537 ns
+   * - idle power, 1.4: at most 1.22 mW and 15%
      - clock gates on every unit, each closing within 10 cycles of the last transfer; spare gates
-       on leaves of gated clocks
-     - 0.897 mW, 8.03% of 11.16 mW
-   * - full-load power, 1.3: full48 at most 11.3 mW of standard cells
+       on gated clocks
+     - 1.415 mW (open: signoff/pending)
+   * - full-load power, 1.4: full48 standard cells at most 15.2 mW
      - leaves filled to the fanout limit on ``sg13g2_buf_2`` drivers (1.1); 45 gates by load enable
-       (1.2); spare gates on existing leaves rather than leaves of their own (1.3)
-     - 11.16 mW (11.01 mW at 1.2, 16.38 mW at 1.1, 17.80 mW at 1.0)
-   * - sign-off power, 1.3: at most 19.5 mW
+       (1.2); spare gates on existing leaves (1.3)
+     - 14.34 mW
+   * - sign-off power, 1.4: at most 26.4 mW
      - as above; each AXI coefficient access makes one bank access (1.3.1)
-     - 19.40 mW, workload run, typical corner (19.44 mW at 1.3)
+     - 29.23 mW, workload run, typical corner (open: signoff/pending)
    * - clock gating checks at the slow corner, 0.3 ns uncertainty
      - enables taken from registers on the parent clock, one cycle ahead of the load
-     - worst enable slack +2.344 ns over 266 gates (``make gating-slack``)
+     - met in the sign-off setup check; worst enable slack +0.113 ns over 274 gates (``make gating-slack``)
    * - global-route overflow at most 12 tracks
-     - channel and strips packed looser (1.1); the channel's mouths at 20% density (1.2), 60 um
+     - channel 420 um and its region at 40% (1.4), the channel's mouths at 20% density (1.2), 60 um
        either side of the banks' ends (1.3)
-     - 2 tracks, detailed routing without a violation
-   * - 4.1 M/s
-     - ``N`` = 3, one estimate every 22 read cycles (4.68 M/s peak)
-     - 4.669 M/s in the ``workload`` run
-   * - spare cells, 1.3: 1.5 to 3% of the logic cells, a spare flip-flop within 150 um of every
+     - 6 tracks, detailed routing without a violation
+   * - 6.0 M/s (4.1 M/s up to 1.3.1)
+     - ``N`` = 3, one estimate every 22 read cycles (6.06 M/s peak at 133.33 MHz)
+     - 6.043 M/s in the ``workload`` run
+   * - spare cells, since 1.3: 1.5 to 3% of the logic cells, a spare flip-flop within 150 um of every
        register
      - greedy cover of the placed registers at 140 um, clusters fixed and kept from repair
-     - 81 clusters, 1,215 cells (2.75%), farthest register 140.1 um (``make check-spares``); 6 used
-       by the 1.3.1 patch, and the farthest register 140.1 um from an unused spare flip-flop
-   * - full scan
-     - every flip-flop a scan flip-flop, eight chains, every gate with a test enable
-     - shift slack +19.61 ns; chains flushed in ``make scan-shift``, spare flip-flops included
+     - 88 clusters, 1,320 cells (2.80%), farthest register 140.1 um, all unused (``make
+       check-spares``)
+   * - full scan, chains of a clock within 1% (1.4)
+     - every flip-flop a scan flip-flop, eight chains stitched again with the spares, every gate with
+       a test enable
+     - chains of 1,154 to 1,155 (``clk``) and 887 to 888 (``axi_clk``), longest 46.2 us to shift;
+       flushed in ``make scan-shift``
 
 Sign-off
 --------

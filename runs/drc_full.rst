@@ -107,3 +107,19 @@ copy from commit 64f3064's patch on the base rebuilt from 566e7a7), from 14:02 t
    deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
 
 No marker, so nothing was fixed.
+
+Release 1.4 layout
+------------------
+
+``make drc-full`` ran on the release 1.4 layout in the release run's own clean checkout (commit
+2e506d9, ``build/flow``), from 19:29 to 20:12 UTC on 2026-12-26, beside the release run. Its GDS has
+the SHA-256 sum f6bd194d... (``build/drc_full/gds.sha256``), the release GDS.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2549 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; markers in build/drc_full/out/drc
+
+No marker, so nothing was fixed.

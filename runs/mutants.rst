@@ -428,3 +428,19 @@ counterexample (cycles from power-up):
 Left unchecked: the liveness above, and ``scan_en`` held at 0 throughout. With the bridge's rule left
 unchecked, the store's own properties held for 40 cycles under one-cycle resets, a bounded result
 only.
+
+Release 1.4
+-----------
+
+The two-stage multiply and the history macro gates changed the RTL, so the sign-off command drew
+its mutants anew. In the release run's sign-off from 19:28 UTC on 2026-12-26 (commit 2e506d9, record
+"Speed grade 133 MHz"), the sign-off mutant check caught 27 of 30
+general and 19 of 20 control mutants with both benches, and 26 of 30 and 18 of 20 with the main
+bench alone (bars 26 and 14). Coverage was 100% of lines and 99.0% of branches. The survivors are
+the ones argued above at their 1.3.1 lines: the mode carried with a configuration apply (survivor 0,
+``rtl/enid_axi_slave.sv`` line 168), the skid buffer's idle flag (survivor 10,
+``rtl/enid_cell_input.sv`` line 162) and ``access_sent`` held at 0 (survivor 19, and survivor 101 in
+the control draw), which the store's unit test catches in CI. No mutant of the new multiply stage or
+of the macro gates' enable survived. ``make coef-store-test``, its self-test, ``make
+prove-coef-access`` and its self-test passed again on this RTL (18:08 UTC). No RTL or testbench
+change was made for a mutant.

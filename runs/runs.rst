@@ -749,3 +749,168 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed
+   * - 16:56 (26th)
+     - ``133-first``: 1.3.1 RTL synthesized, placed and routed at 7.5 ns, 1.3's tree method
+     - 4c7240e
+     - routing
+     - -0.475
+     - -132.8
+     - -0.006
+     - 8
+     - 0
+     - 994,395
+     - Speed grade 133 MHz; the timing plan's table; ECO stopped at the insertion cap
+   * - 17:18 (26th)
+     - ``133-split``: two-stage multiply, SRAM leads as skew on the mean
+     - d75be03, working tree
+     - GDS
+     - -0.113
+     - -5.46
+     - +0.095
+     - 33
+     - 0
+     - 1,043,451
+     - Speed grade 133 MHz; history read -0.113 ns, insertion 2.904 ns
+   * - 17:20 to 17:41 (26th)
+     - ``133-capture`` and ``133-straight``: lead on the capture registers, tree levels straightened
+     - working tree
+     - GDS
+     - +0.005
+     - 0
+     - +0.092
+     - 50
+     - 0
+     - 1,060,582
+     - Speed grade 133 MHz; insertion 3.422 then 3.011 ns
+   * - 17:00 to 17:45 (26th)
+     - tree builder options on one placement: skew bounds, timing-blind, leaf buffer, slew aim, buffer list, latency requests
+     - working tree
+     - clock trees
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Speed grade 133 MHz; no gain, none used
+   * - 17:49 (26th)
+     - ``133-gate``: history macro gates on the core clock (design review T8)
+     - a57098c
+     - GDS
+     - +0.195
+     - 0
+     - +0.097
+     - 52
+     - 0
+     - 1,079,936
+     - Speed grade 133 MHz; insertion 2.961 ns
+   * - 17:53 to 17:58 (26th)
+     - ``133-build``, ``133-channel``, ``133-groups``: lead built at the aim's low end, channel 420 um, group gates at their registers
+     - working tree
+     - GDS
+     - +0.207
+     - 0
+     - +0.090
+     - 34
+     - 0
+     - 1,066,931
+     - Speed grade 133 MHz; insertion 2.701 ns
+   * - 17:05 to 17:40 (26th)
+     - placement seeds and channel heights on the 1.3 and 1.3.1 netlists, to global route
+     - 566e7a7, 0f6bb3d
+     - global route
+     - -
+     - -
+     - -
+     - 1 to 154
+     - -
+     - -
+     - Speed grade 133 MHz, Overflow; cause of the 79 tracks
+   * - 18:06 (26th)
+     - ``133-density``: channel region at 40%
+     - 73fc0c8
+     - GDS
+     - +0.021
+     - 0
+     - +0.088
+     - 6
+     - 0
+     - 1,044,098
+     - Speed grade 133 MHz; insertion 2.618 / 2.537 ns
+   * - 18:10 to 18:32 (26th)
+     - ``133-tie``: each SRAM delay pin with a tie cell of its own; sign-off on ``133-density`` (18:08 to 18:30) failed electrical on that pin
+     - 6754580, e425bde
+     - GDS
+     - +0.022
+     - 0
+     - +0.088
+     - 6
+     - 0
+     - 1,044,096
+     - Speed grade 133 MHz; sign-off setup +0.055 ns, power 29.2 mW
+   * - 18:40 to 18:43 (26th)
+     - ``make eco-trial`` on the ``133-tie`` layout
+     - 4d7636b's patch
+     - patch
+     - +0.051
+     - 0
+     - +0.092
+     - -
+     - 0
+     - -
+     - Speed grade 133 MHz; frozen 11 items, equivalence and slack passed, 5 nets rerouted
+   * - 18:45 to 19:25 (26th)
+     - ``133-head`` (``make signoff``): history macro gates at the trunk's head
+     - 0c67c2a
+     - sign-off
+     - +0.203
+     - 0
+     - +0.093
+     - 4
+     - 0
+     - 1,046,355
+     - Speed grade 133 MHz; idle 1.73 mW; taken back
+   * - 19:06 to 19:22 (26th)
+     - ``133-nocap``, ``133-aim260``, ``133-lead145``: power tries on the clock trees
+     - 90b396f with changes
+     - GDS
+     - -0.164
+     - -0.503
+     - +0.091
+     - -
+     - 0
+     - 1,047,630
+     - Speed grade 133 MHz, Power; none kept
+   * - 19:25 to 20:45 (26th)
+     - ``make release SIGNOFF_FLAGS=--record`` from a clean checkout
+     - 2e506d9
+     - release
+     - +0.051
+     - 0
+     - +0.092
+     - 6
+     - 0
+     - 1,044,096
+     - release 1.4 notes; SIGNOFF OPEN on the power goal, idle power open, rest passed; release bars FAIL on the open goal
+   * - 19:29 to 20:12 (26th)
+     - ``make drc-full`` on the release GDS
+     - 2e506d9
+     - DRC
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRC with the extra rules; 862 rules, no marker
+   * - 20:24 to 20:32 (26th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - 2e506d9
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed

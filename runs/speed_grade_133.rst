@@ -1,0 +1,314 @@
+Speed grade 133 MHz
+===================
+
+Release 1.4 closes the block at 133.33 MHz (``clk`` 7.5 ns, ``axi_clk`` 15.0 ns) as a new layout in
+every layer, with the 1.3.1 RTL, a two-stage multiply and the history macro gates on the core clock.
+This record covers the runs that decided it. Times are UTC on 2026-12-26, and every flow run used
+eight threads. Figures before sign-off are the flow's own, on its extracted parasitics; insertion is
+the latest clock arrival at any register with the 5% late derate, as ``make clock-report`` counts it.
+
+First try
+---------
+
+Run ``133-first`` synthesized, placed and routed the 1.3.1 RTL at 7.5 ns with release 1.3.1's clock
+tree method (SRAM leads of 0.5 to 0.7 ns on the mean register arrival, built by delay buffers after the
+tree). Its route stage (16:56) gave these worst paths (``make path-classes``):
+
+.. code-block:: text
+
+   history_read   -0.475  u_history.bank[3].u_ram.u_macro/A_DOUT[12] -> u_history.bank[3].u_ram.rd_data[12]
+   coef_read       0.528  u_coef.bank[1].u_ram.u_macro/A_DOUT[44] -> u_coef.bank[1].u_ram.rd_data[44]
+   mac_multiply    0.016  u_coef.coef_word[0] -> u_mac_array.column[0].u_column.prod_i[26]
+   mac_sum         0.290  u_mac_array.column[2].u_column.prod_i[2] -> u_mac_array.sum_i[29]
+   mac_accumulate  0.859  u_mac_array.sum_i[5] -> u_mac_array.acc_i[9]
+   pilot_rotator   0.217  u_pilot_unit.u_rotator.u_sincos.cos[2] -> u_pilot_unit.u_rotator.product_ic_low[22]
+   output_rotator  0.319  u_output_stage.u_rotator.table_q[2] -> u_output_stage.u_rotator.product_qc_low[24]
+   east_input      0.178  est_ready -> u_output_stage.count[2]
+
+The clock report of the same layout gave each history bank's least lead on the mean as 0.94 to 1.11
+ns against 0.58 to 0.71 ns built, and the trees' latest registers at 3.060 ns (``clk``) and 2.977 ns
+(``axi_clk``). The ECO could not hold them to its aim. The specification's timing plan was made from
+this run and reviewed (design review T1 to T13) before the RTL and the trees changed.
+
+Changes and what each gained
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 10 13 13
+
+   * - run
+     - change
+     - WNS (ns)
+     - hold (ns)
+     - insertion clk / axi (ns)
+     - route overflow
+   * - ``133-first``
+     - 1.3.1 RTL and tree method at 7.5 ns (route stage)
+     - -0.475
+     - -0.006
+     - 3.060 / 2.977
+     - 8
+   * - ``133-split``
+     - multiply in two stages; SRAM leads built as skew by the tree (history 0.95 to 1.15 ns on the
+       mean); spare gates above their leaf
+     - -0.113
+     - 0.095
+     - 2.904 / 2.778
+     - 33
+   * - ``133-capture``
+     - lead held on each bank's capture registers, aim 1.15 to 1.45 ns
+     - +0.042
+     - 0.104
+     - 3.422 / 3.102
+     - 51
+   * - ``133-straight``
+     - tree levels above the leaves moved halfway between driver and loads
+     - +0.005
+     - 0.092
+     - 3.011 / 2.875
+     - 50
+   * - ``133-gate``
+     - history macro gates on the core clock (T8); placement sees the planned lead
+     - +0.195
+     - 0.097
+     - 2.961 / 2.865
+     - 52
+   * - ``133-build``
+     - tree built to the aim's low end (1.28 ns); spare gates under one gate only
+     - -0.005
+     - 0.091
+     - 2.910 / 2.666
+     - 48
+   * - ``133-channel``
+     - coefficient channel 420 um
+     - +0.137
+     - 0.092
+     - 2.891 / 2.625
+     - 35
+   * - ``133-groups``
+     - each register group's gate at its registers' centre
+     - +0.207
+     - 0.090
+     - 2.701 / 2.561
+     - 34
+   * - ``133-cap``
+     - insertion cap also after the tree, balance repeaters taken out
+     - +0.166
+     - 0.092
+     - 2.727 / 2.614
+     - 39
+   * - ``133-density``
+     - channel region at 40%
+     - +0.021
+     - 0.088
+     - 2.618 / 2.537
+     - 6
+
+The multiply split took the multiply from +0.016 to +0.69 ns (run ``133-density``) and left the column
+sum at +0.77 ns and the accumulate at +1.30 ns. The SRAM leads took the history read from -0.475 to
++0.269 ns.
+
+SRAM leads and insertion
+------------------------
+
+The tree builder balances every register to its latest branch. Asked for a lead as a negative pin
+latency, it taps the SRAM clock pins early and pads every other branch to the SRAM pins' arrival plus
+the lead, so the lead sets the insertion delay. Through the history unit gate and the bank's own gate
+the history pins could not be reached before 1.42 to 1.53 ns (run ``133-split``), which with a lead of
+1.2 ns puts the registers at 2.7 ns and more. Design review T8 therefore gave each history macro gate
+the core clock and the unit gate's enable ANDed with its own, the same gated clock one gate earlier.
+The history pins then arrive at about 1.05 to 1.25 ns.
+
+The rest of the spread came from the tree's own placement. The first repeater under the ``clk`` root
+stood 1.3 mm off the way to the trunk, which cost every sink 0.23 ns, and the MAC array's product gate
+stood 1.5 mm from the registers that it clocks, whose branch was then the latest of the tree. Moving
+the levels above the leaves halfway between driver and loads, and each group gate to its registers'
+centre, brought the latest register from 2.96 to 2.70 ns. Nine option changes of the tree builder
+itself (skew bounds, timing-blind building, leaf buffer size, slew aim, buffer list, latency requests
+from 0.65 to 1.4 ns) gave no gain or a worse tree, and are not used.
+
+The leads as built on the release layout (``make clock-report`` in the release run), against the
+specification's derivation: the least lead on each bank's capture registers at its clock slew and
+DOUT load as built is 1.035 to 1.071 ns for the history banks (derived 0.95 to 1.0 ns plus the
+capture registers' spread) and 0.11 to 0.13 ns for the coefficient banks, and every lead stands
+inside the bounds of 1.2 to 1.8 ns and 0.3 to 1.2 ns:
+
+.. code-block:: text
+
+   bank                            slew    load  to_dout sram_clk  capture    lead   slack   least
+   u_coef.bank[0].u_ram.u_macro   0.118  0.0147    6.818    1.918    2.300   0.588   0.460   0.129
+   u_coef.bank[1].u_ram.u_macro   0.121  0.0142    6.815    1.925    2.227   0.517   0.404   0.113
+   u_history.bank[0].u_ram.u_macro   0.117  0.0096    7.715    0.975    2.165   1.355   0.320   1.035
+   u_history.bank[1].u_ram.u_macro   0.091  0.0101    7.703    1.071    2.228   1.323   0.269   1.054
+   u_history.bank[2].u_ram.u_macro   0.069  0.0090    7.690    0.912    2.236   1.486   0.419   1.067
+   u_history.bank[3].u_ram.u_macro   0.067  0.0117    7.691    0.903    2.193   1.455   0.401   1.054
+   u_history.bank[4].u_ram.u_macro   0.143  0.0109    7.718    1.015    2.197   1.356   0.295   1.061
+   u_history.bank[5].u_ram.u_macro   0.072  0.0096    7.692    0.945    2.235   1.460   0.389   1.071
+
+The insertion delay of the release layout is 2.618 ns on ``clk`` and 2.537 ns on ``axi_clk`` (limit
+2.65 ns), with the history SRAM clock pins at 0.86 to 1.02 ns and the registers' mean at 2.349 ns.
+
+Overflow
+--------
+
+Global routing overflowed by 79 tracks on the all-layer flow of the 1.3.1 RTL at 9.708 ns, against 2
+for release 1.3, and by 33 to 52 tracks at 7.5 ns once the multiply took its second stage. Nothing in
+the floorplan's geometry lines up with the hot gcells, which lie across the centre of the coefficient
+channel: the macros, regions, blockages, straps and clock trunk are the same in all those layouts,
+and the local cell density there is 0.38 to 0.41. The six banks' 384 history read bits meet the bank
+select (about 1,130 cells, absorbed into the channel region) there. Where placement puts the select
+at the spine's centre, the buses run along the channel onto rows that already carry the MAC and
+coefficient traffic, and 234 history read nets crossed one gcell column of the 1.3.1 layout against
+53 in release 1.3's. The same netlists placed with other placement seeds gave 4 to 154 tracks, so
+the margin was thin, not the RTL change wrong.
+
+The channel now takes 420 um of the spine instead of 340 um (40 um from each band between the
+coefficient and history banks, which ran at about 40% of their horizontal tracks) and its region is
+packed to 40% instead of 50%, which spreads the select and the buses along it. Route-stage overflow
+fell to 35 with the taller channel alone and to 6 with both (runs ``133-channel`` and
+``133-density``). Lowering the global router's reserve on Metal3 from 0.5 to 0.4 would also have cut
+the count (19 tracks), but only by hiding the detailed router's room, and was not used.
+
+Power
+-----
+
+The grade's bars are release 1.3.1's figures scaled by the clock (133.33 / 103) with 5% for the
+grade's stages and upsizing. Full48 meets its bar, but the sign-off power and the idle power do not
+(release run): the workload run draws 29.23 mW at the typical corner against 26.4 mW, and idle
+draws 1.415 mW against 1.22 mW. The sign-off power report, summed by kind of cell, puts the difference
+in the clock network and the flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells, workload run, typical corner
+     - 1.3.1 scaled by the clock
+     - 1.4
+   * - flip-flops (8,122 and 8,437)
+     - 10.28 mW
+     - 12.03 mW
+   * - clock buffers (2,350 and 2,444)
+     - 5.98 mW
+     - 8.21 mW
+   * - SRAMs
+     - 5.33 mW
+     - 5.33 mW
+   * - logic, repair buffers and gates
+     - 3.52 mW
+     - 3.66 mW
+
+The tree pads every branch to the SRAM clock's arrival plus the lead, partly above the unit gates,
+where the clock runs in idle too: the free-running part of the ``clk`` tree holds 17.2 mm of wire
+against 9.8 mm at release 1.3.1, 70 buffers against 55. The insertion cap grows buffers on the latest
+ways: 257 ``sg13g2_buf_16`` against 165. The two-stage multiply adds 264 flip-flops that load in every
+MAC cycle. Three tries each, on the layout of ``133-tie``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - run
+     - try
+     - result
+   * - ``133-head``
+     - history macro gates at the head of the trunk, so that their long ways would run gated
+     - the tree builder moved them back beside their banks; idle 1.73 mW, free wire unchanged
+   * - ``133-nocap``
+     - the insertion cap left to the ECO alone, for fewer grown buffers
+     - 2,508 clock buffers as before, setup -0.164 ns, insertion 2.654 ns
+   * - ``133-aim260``
+     - the cap's aim at 2.60 ns instead of 2.55 ns
+     - the same layout as ``133-tie``
+   * - ``133-lead145``
+     - the history lead built at 1.45 ns, nearer the SRAM way's own, for less padding
+     - insertion 2.879 ns at the clock stage, over the cap
+
+Both stay open in signoff/pending with these figures, and release 1.4 is not signed off at the grade.
+
+Patch trial
+-----------
+
+``make eco-trial`` ran on the layout of run ``133-tie``, which the release run built again with the same
+figures (18:40 to 18:43 UTC): the spare buffer
+of cluster 58 went between ``u_axi_slave.write_data[11]`` and one of its loads
+(``tests/cases/eco_trial_buffer.patch``). The patch configuration's frozen check passed all 11 items
+with ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0 and 5 nets rerouted,
+and its equivalence and slack checks passed (setup +0.051 ns, hold +0.092 ns at the fast corner on the patched
+layout).
+The masks that changed are Metal1 to Metal4 and Via1 to Via3; Metal5 and TopMetal1 were held.
+
+Scan chains
+-----------
+
+The spare flip-flops now stand on chains stitched again by location once they are placed, with every
+scan flip-flop of a clock, so the chains of each clock differ by at most 1% of the longest. On the
+release layout the ``clk`` chains hold 1,154 to 1,155 flip-flops and the ``axi_clk`` chains 887 to
+888, against 1,080 to 1,107 and 880 to 892 at release 1.3.1; the longest takes 1,155 x 40 ns = 46.2 us
+to shift at 25 MHz (``make check-floorplan``), and ``make scan-shift`` flushes all eight.
+
+Against release 1.3.1
+---------------------
+
+Release 1.3.1: its release run (commit 0f6bb3d, 103 MHz). Release 1.4: its release run (commit
+2e506d9, ``make release SIGNOFF_FLAGS=--record THREADS=8`` in a clean checkout, from 19:25 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3.1
+     - 1.4
+   * - ``clk`` period
+     - 9.708 ns
+     - 7.5 ns
+   * - setup slack, slow corner, sign-off
+     - +1.795 ns
+     - +0.051 ns
+   * - hold slack, fast corner, sign-off
+     - +0.107 ns
+     - +0.092 ns
+   * - SRAM leads, history and coefficient
+     - 0.561 to 0.615 ns on the mean register arrival
+     - 1.323 to 1.486 ns and 0.517 to 0.588 ns on the capture registers
+   * - insertion delay, ``clk`` and ``axi_clk``
+     - 2.503 ns and 2.401 ns
+     - 2.618 ns and 2.537 ns
+   * - full48 and idle power, standard cells, slow corner
+     - 11.16 mW and 0.897 mW
+     - 14.34 mW and 1.415 mW
+   * - sign-off power, typical corner
+     - 19.40 mW
+     - 29.23 mW
+   * - estimate rate
+     - 4.669 M/s
+     - 6.043 M/s
+   * - cells synthesized, standard-cell area
+     - 47,266, 994,142 um2
+     - 49,782, 1,044,096 um2
+   * - global-route overflow before detailed routing
+     - 2 tracks (79 on its own RTL's all-layer flow)
+     - 6 tracks
+   * - scan chains, ``clk`` and ``axi_clk``
+     - 1,080 to 1,107 and 880 to 892
+     - 1,154 to 1,155 and 887 to 888
+
+What failed or went unchecked
+-----------------------------
+
+* The sign-off power (29.23 mW against 26.4 mW) and the idle power (1.415 mW against 1.22 mW) miss
+  their bars after three tries each, and stand in signoff/pending; release 1.4 is not signed off at
+  the grade.
+* The first sign-off run (18:08 UTC, layout ``133-density``) failed the electrical check on coefficient
+  bank 0's delay-select pin (1.239 ns of slew against 1 ns), which the flow's timing of the constant
+  net did not show; the ECO's tie cells fixed it (``133-tie``).
+* An eco-trial started with four threads while ``make signoff`` ran rewrote the floorplan stage of the
+  working copy's layout, since the thread count is part of a stage's inputs; it was stopped, and that
+  sign-off run's own checks ran on a rebuilt layout. The release run started from a clean checkout.
+* A power run of a layout outside ``build/flow`` picked the parasitics of an earlier sign-off run, which
+  ``make power-ratio`` prefers; it was stopped and run again with ``POWER_SPEF`` given.
+* The disk filled during the runs of 17:55 to 18:00 and stopped run ``133-cap``'s ECO; it was run again.
+* The setup margin, +0.051 ns on ``est_ready`` into the output stage's port gate, rests on the flow's
+  extraction matching the sign-off command's; the flow read +0.022 ns there.
+* Not run: crosstalk, and the tree builder's own reasons for its depth at 7.5 ns, which its log does
+  not give.

@@ -4,66 +4,85 @@ Enid-CHE is the channel estimator of a multichannel DRM receiver: a flat hard ma
 that takes the cells of up to 48 streams from the OFDM demodulator, keeps a history of each
 stream's gain-reference pilots in six SRAM banks, and returns one complex channel estimate for
 every cell from a real 4 x 16 filter over that history. An echo-spread tracker picks each stream's
-filter class. It runs at 103 MHz at the slow corner (1.08 V, 125 C), with an AXI4-Lite port at
-51.5 MHz for its registers and filter coefficients.
+filter class. Release 1.4 is its 133 MHz speed grade: 133.33 MHz (7.5 ns) at the slow corner (1.08
+V, 125 C), with an AXI4-Lite port at 66.67 MHz for its registers and filter coefficients. A block
+that meets this grade serves the 103 MHz grade too.
 
-This is release 1.3.1 (see the Enid-CHE 1.3.1 release notes in doc/): release 1.3's base layers
-with one patch in the metal and via layers, which makes the coefficient store issue each AXI
-coefficient access to its memory bank once instead of up to five times. Only Metal1 to Metal4 and
-Via1 to Via3 change. The ports and their cycle behaviour, the budgets, the outline and the memories
-are those of 1.3. Releases 1.0, 1.1, 1.2 and 1.3 are still built from commits fbd48b9, 2b386f5,
-f55d8a3 and 566e7a7.
+This is release 1.4 (see the Enid-CHE 1.4 release notes in doc/): the 1.3.1 RTL with the MAC
+multiply in two stages and the history macro clock gates on the core clock, laid out anew in every
+layer. Every estimate leaves one core cycle later; the other ports, the registers and every AXI
+answer time are as in 1.3.1. **Release 1.4 is not signed off at the grade**: its sign-off power and
+its idle power miss their bars and stand in signoff/pending (see below). Release 1.3.1 stays the
+signed-off 103 MHz release, built from commit 0f6bb3d. Releases 1.0, 1.1, 1.2 and 1.3 are still
+built from commits fbd48b9, 2b386f5, f55d8a3 and 566e7a7.
 
 ![Enid-CHE layout](doc/layout.png)
 
 ## Targets and results
 
-The block is signed off: the whole run of `signoff run signoff/enid_che.toml` on the patched layout
-ended in `SIGNOFF PASS` (30 checks passed, `frozen` among them), and the release run at the release
-bars too (31 checks), with nothing open. Figures are from `make release` from a clean checkout of
-commit 0f6bb3d, started at 14:28 UTC on 2026-12-26 (base rebuilt and checked 14:28 to 14:31, patch
-14:31, whole sign-off 14:31 to 14:47, release run 15:22 to 15:42), unless the row names another
-run. The slow corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V,
--40 C) too.
+The block is not signed off at the grade. On the release layout the whole run of `signoff run
+signoff/enid_che.toml` passed 28 checks and ended in `SIGNOFF OPEN` on its goals, where the sign-off
+power misses its bar, and the project's power ratio misses the idle bar; both stand in
+signoff/pending. Figures are from
+`make release` from a clean checkout of commit 2e506d9, started at 19:25 UTC on 2026-12-26 (layout
+19:25 to 19:28, whole sign-off 19:28 to 19:48, release run 20:27 to 20:45, where the open goal fails the release bars), unless the row names another
+run. The slow corner is 1.08 V, 125 C, and hold is judged at the fast corner (1.32 V, -40 C) too.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner | 103 MHz (9.708 ns), 0.3 ns setup uncertainty | setup slack +1.795 ns | sign-off |
-| AXI4-Lite clock | 51.5 MHz, synchronous | inside the setup figure above | sign-off |
-| clock gating checks | met at the slow corner, 0.3 ns setup uncertainty | worst enable slack +2.344 ns, 266 gates | sign-off setup; `make gating-slack` in the release run's `make signoff` |
-| hold | 50 ps uncertainty, fast corner too; kept at +0.08 ns | worst hold slack +0.107 ns | sign-off |
-| scan shift | 25 MHz | shift setup slack +19.61 ns | sign-off |
-| cell input, west | 3.9 ns each way | met, budgets from the mean clock arrival | sign-off |
-| estimate output, east | 4.4 ns each way | met | sign-off |
-| AXI4-Lite, north | 9.7 ns each way | met | sign-off |
+| core clock, slow corner | 133.33 MHz (7.5 ns), 0.3 ns setup uncertainty | setup slack +0.051 ns | sign-off |
+| AXI4-Lite clock | 66.67 MHz (15.0 ns), synchronous | inside the setup figure above | sign-off |
+| clock gating checks | met at the slow corner, 0.3 ns setup uncertainty | met; worst enable slack +0.113 ns over 274 gates | sign-off setup; `make gating-slack` |
+| hold | 50 ps uncertainty, fast corner too; kept at +0.08 ns | worst hold slack +0.092 ns | sign-off |
+| scan shift | 25 MHz | met | sign-off |
+| cell input, west | 3.9 ns each way (3.3 ns left inside) | met, budgets from the mean clock arrival | sign-off |
+| estimate output, east | 4.4 ns each way (2.8 ns inside for `est_ready`) | met; `est_ready` into the output port gate is the worst path of the block | sign-off |
+| AXI4-Lite, north | 9.7 ns each way (5.0 ns inside) | met | sign-off |
+| reset inputs | within 7.5 ns of their synchronizers | met | sign-off `max_delay` |
 | outline | about 1.4:1, frozen die at most 5,180,000 um2 | core 2,664 x 1,905 um (1.40:1), die 2,684.64 x 1,927.80 um, 5,175,449 um2 | sign-off goal `die_area_um2` |
-| starting utilization | 53% | 53.0% at the floorplan, 56.7% routed | sizing record, flow |
+| starting utilization | 53% | 53.0% at the floorplan, 57.7% routed | sizing record, flow |
 | layers | Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 | no TopMetal2 shape | `make check-tm2`, view check |
-| static IR drop | 3% per rail | 0.094%, fed at the assumed chip grid | sign-off |
-| supply current density | the PDK's DC limits | worst 0.19 of the limit (Metal1, at a cell supply pin; 0.13 on the rails) | `make check-current-density` |
-| insertion delay | at most 2.65 ns since 1.1 (2.7 ns at 1.0), both clocks | clk 2.503 ns, axi_clk 2.401 ns | `make clock-report` |
-| SRAM clock lead | 0.5 to 0.7 ns ahead of the mean register arrival | 0.561 to 0.615 ns | `make clock-report` |
-| idle power, since 1.3 | at most 0.90 mW and 15% of the full-load figure | 0.897 mW against 11.16 mW, 8.03% (standard cells, slow corner) | `make power-ratio`, final netlist with parasitics |
-| full-load power, since 1.3 | full48 standard cells at most 11.3 mW, slow corner | 11.16 mW (11.01 mW at 1.2, 16.38 mW at 1.1) | `make power-breakdown` |
-| sign-off power, since 1.3 | workload run at most 19.5 mW | 19.40 mW at the typical corner (19.44 mW at 1.3; 16.2 mA a rail at 1.2 V) | sign-off |
-| coefficient bank accesses, 1.3.1 | one for each AXI coefficient access | 1,024 for 1,024 accesses in the workload run (5,120 at 1.3) | `make coef-access-count`; `make coef-store-test`, `make prove-coef-access` |
-| metal-only change, 1.3.1 | base layers, ports, pins and outline of 1.3, fewest layers | base GDS equal to 1.3's; Metal1 to Metal4 and Via1 to Via3 changed, Metal5 and above held; 16 nets | `make check-base`; sign-off `frozen`; `make eco-masks` |
-| global route | at most 12 tracks of overflow before detailed routing | 2 tracks, detailed routing clean | flow of the 1.3 base, record "Spare cells" |
-| estimate rate | at least 4.1 M/s | 4.669 M/s | testbench `workload` run |
-| size | about 32,000 cells, eight SRAM macros | 47,266 cells synthesized from the 1.3.1 RTL (47,479 in the 1.3 base), eight SRAMs | sign-off; sizing record |
-| spare cells, since 1.3 | 1.5 to 3% of the logic cells, every register within 150 um of a spare flip-flop | 81 clusters, 1,215 cells (2.75%), 6 used by the patch; farthest register 140.1 um from an unused spare flip-flop | `make check-spares` |
+| static IR drop | 3% per rail | 0.31% on VDD, 0.21% on VSS, fed at the assumed chip grid | sign-off |
+| supply current density | the PDK's DC limits | worst 0.55 of the limit (Metal1, at a cell supply pin; 0.33 on the rails) | `make check-current-density` |
+| insertion delay | at most 2.65 ns, both clocks | clk 2.618 ns, axi_clk 2.537 ns | `make clock-report` |
+| SRAM clock leads | from the timing plan: history 1.2 to 1.8 ns, coefficient 0.3 to 1.2 ns, on each bank's capture registers | history 1.323 to 1.486 ns, coefficient 0.517 to 0.588 ns; every read meets setup (+0.269 to +0.460 ns) | `make clock-report` |
+| idle power | at most 1.22 mW and 15% of the full-load figure | 1.415 mW against 14.34 mW, 9.86% (standard cells, slow corner); **open** | `make power-ratio` |
+| full-load power | full48 standard cells at most 15.2 mW, slow corner | 14.34 mW | `make power-ratio`, `make power-breakdown` |
+| sign-off power | workload run at most 26.4 mW | 29.23 mW at the typical corner; **open** | sign-off goal `power_mw` |
+| global route | at most 12 tracks of overflow before detailed routing, clean result | 6 tracks, detailed routing clean | flow |
+| estimate rate | at least 6.0 M/s | 6.043 M/s | testbench `workload` run at 7.5 ns |
+| scan chains | of each clock within 1% | 1,154 to 1,155 on `clk`, 887 to 888 on `axi_clk`; longest 1,155, 46.2 us to shift | `make check-floorplan` |
+| size | about 32,000 cells, at most 64,000, eight SRAM macros | 49,782 cells synthesized, eight SRAMs | sign-off `size`; sizing record |
+| spare cells | 1.5 to 3% of the logic cells, every register within 150 um of a spare flip-flop, all unused | 88 clusters, 1,320 cells (2.80%), farthest register 140.1 um | `make check-spares` |
 | coverage | 90% of lines and of branches | 100% of lines, 99.0% of branches | sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 with the second bench; 26 of 30 and 18 of 20 by the main bench alone, which binds at a release | sign-off |
 | DRC and LVS | no marker, no mismatch | clean, SRAMs as black boxes | sign-off |
-| DRC with the PDK's extra rules | no marker | 862 rules, no marker on the 1.3.1 layout | `make drc-full`, 14:02 to 14:34 UTC (record "DRC with the extra rules") |
+| DRC with the PDK's extra rules | no marker | 862 rules, no marker (19:29 to 20:12 UTC) | `make drc-full` on the release GDS |
 
 Of the specification's targets, the size is the one well off its estimate. The number of MAC
 columns was set to 3, the value whose first synthesis came nearest 32,000 cells. Every column count
 gave over 52,000 cells, because the two rotators, the register file's read multiplexers and the
-columns are larger than the plan estimated (see the sizing record). Release 1.2 has 47,479, since
-the gated registers lost their load-enable multiplexers. The locked ceiling of 64,000 cells holds.
+columns are larger than the plan estimated (see the sizing record). The locked ceiling of 64,000
+cells holds.
 
 The block is one flat level, so there is no flat timing across a hierarchy to run.
+
+## Release 1.4: the 133 MHz speed grade
+
+At 7.5 ns the history read is the macro's own time: its clock-to-output is 7.33 ns at the slow
+corner as built, 7.70 ns with the 5% derate, so the SRAM clock must come at least about 1.1 ns
+before its capture registers. The specification's timing plan derives each bank's lead from the
+macro's table at the clock slew and output load as built, and the clock trees build it as skew:
+each history bank's macro gate takes the core clock with the unit gate's enable ANDed in, so that
+the SRAM clock passes one gate fewer, and `make clock-report` measures every bank's lead and read
+slack. The MAC column multiply takes two stages; the column sum and the one-cycle saturating
+accumulate stay, and every estimate leaves one core cycle later. No other path needed a stage,
+and no port got a register or skid buffer. The plan, its review (design review T1 to T13) and the
+runs are in the specification, the design review and the record "Speed grade 133 MHz".
+
+The coefficient channel grew from 340 to 420 um and its region is packed looser, against the
+global-route overflow that the bank select's history buses caused at the spine's centre. The scan
+chains now balance with the spare flip-flops on them, within 1% per clock.
 
 ## Release 1.3.1: one bank access per AXI coefficient access
 
@@ -101,30 +120,28 @@ gating by load enable").
 
 ## Open items
 
-None of these holds up the sign-off or the release.
-
-- Global routing ends with 2 tracks of overflow before detailed routing, within the bound of 12
-  but not none, and detailed routing ends without a violation.
+- **Sign-off power** (signoff/pending, `enid_che:goals:power_mw`): 29.23 mW against 26.4 mW. The
+  SRAM leads are built as skew, so the tree pads its other branches, and the insertion cap grows
+  clock buffers; the clock buffers and flip-flops draw about 4 mW more than release 1.3.1's figure
+  scaled by the clock. Three tries did not bring it down (record "Speed grade 133 MHz", Power).
+- **Idle power** (signoff/pending, `power-ratio`): 1.415 mW against 1.22 mW, with the ratio of
+  9.86% inside its 15%. The free-running part of the `clk` tree has grown from 9.8 mm of wire to
+  17.2 mm, since the history macro gates take the core clock and the tree pads the way to the unit
+  gates above them. Three tries did not bring it down.
+- The setup margin is thin: +0.051 ns on `est_ready` into the output stage's port gate, whose 2.8 ns
+  inside the block the clock gate's latch setup shares.
 - The spine has no Metal5 straps, which the plan asked for. They carry no current that the
   TopMetal1 straps do not, and cost routing capacity (specification, Power grid and clock tree).
 - Three mutants survive in the general draw and one in the control draw with both benches (27 of 30
   and 19 of 20). Two general ones are argued equivalent by reasoning. The third and the control one
-  hold the coefficient store's `access_sent` at 0, which brings back release 1.3's repeated accesses
-  and changes no port; the store's unit test fails that change and CI runs it (record "Mutants").
-  The clock-gate checks stand in a second bench, because the sign-off command's bench rule bars the
-  probe from the main bench, and at a release only the main bench counts: it catches 26 of 30 and
-  18 of 20 (bars 26 and 14).
-- The store's proof holds under these assumptions: a core reset of at least 2 cycles (which the
-  clock bridge needs), a coefficient clock that runs for at least 3 cycles after its last input (5
-  in the design), `axi_clk` at every other `clk` edge and both resets asserted at power-up. It no
-  longer needs the scheduler's read order. That a request whose bank estimate reads hold for ever
-  waits for ever is not proved either way; the scheduler's read order rules it out. A change of the
-  coefficient gate's enable must run `make prove-coef-access` again.
-- The patch changes Metal4. With no global-routing room on it, the detailed router still used it for
-  the three nets that cross from the spare cluster to the store's issue logic, and capping the router
-  at Metal3 left 7,492 violations (record "Metal-only ECO").
-- The spares join the scan chains nearest them, so the chains hold 880 to 1,107 flip-flops where
-  the stitching balances the design's own within one.
+  hold the coefficient store's `access_sent` at 0, which changes no port; the store's unit test
+  fails that change and CI runs it (record "Mutants"). At a release only the main bench counts: it
+  catches 26 of 30 and 18 of 20 (bars 26 and 14).
+- The store's proof holds under these assumptions: a core reset of at least 2 cycles, a coefficient
+  clock that runs for at least 3 cycles after its last input (5 in the design), `axi_clk` at every
+  other `clk` edge and both resets asserted at power-up. That a request whose bank estimate reads
+  hold for ever waits for ever is not proved either way.
+- The cover of the 1.4 placement needs 88 spare clusters, where release 1.3's needed 81.
 - The 32,000-cell estimate is missed, as above.
 - Known behaviour, left as designed: a cell handed over at the edge where a core reset acts is
   discarded without a count, and the tracker's sums are shared by all streams, so the demodulator
@@ -147,10 +164,10 @@ None of these holds up the sign-off or the release.
 ## Documents
 
 The documents stand in doc/: the Enid-CHE specification (the design as built, its pipeline,
-memories, floorplan, clocking and clock gating, and how each target was met), the Enid-CHE interface
-document (ports, registers, resets and ordering, as you verify them), the integration notes (views,
-pins, budgets, supplies, power and test access), the design review table and the release notes of 1.0,
-1.1, 1.2, 1.3 and 1.3.1.
+memories, timing plan, floorplan, clocking and clock gating, and how each target was met), the
+Enid-CHE interface document (ports, registers, resets and ordering, as you verify them), the
+integration notes (views, pins, budgets, supplies, power and test access), the design review table
+and the release notes of 1.0, 1.1, 1.2, 1.3, 1.3.1 and 1.4.
 runs/ holds the table of runs and a record of each run that decided something. tools/ says which
 tool runs each step, with its version.
 
@@ -163,23 +180,24 @@ Make `build/` a link to a scratch folder if you want the results outside the che
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: everything CI runs (model checks, testbench, coverage and mutants, the flow of the current RTL through placement with its checks, the early sign-off run, the equivalence proof, the four-state and scan shift simulations, the coefficient store's unit test and proof, and the own checks on their bad inputs); the last line counts the parts that passed |
-| `make check-base` | release 1.3 built from its commit in `build/base`, its GDS compared with the 1.3 release's SHA-256 (`eco/base_1_3.sha256`) |
-| `make eco-patch` | the released layout: the patch `eco/coef_access_once.patch` on the base, into `build/patched`, with the synthesized current RTL as its netlist; `make eco-masks` lists the nets and layers it changed |
-| `make eco-diff` | the points at which the current RTL's synthesized netlist differs from the base's |
-| `make place` | synthesis, floorplan, scan and placement of the current RTL into `build/flow`, the all-layer flow that CI and a respin use |
-| `make finish` | clock trees, routing, ECO and the final DEF, netlist, parasitics and GDS of the all-layer flow (not the released layout) |
-| `make signoff` | everything from a clean checkout: the base and its check, the patch, the whole sign-off run on the patched layout, the project's own sign-off scripts, the views and their checks |
+| `make place` | synthesis, floorplan, scan and placement into `build/flow` |
+| `make finish` | clock trees, routing, ECO and the final DEF, netlist, parasitics and GDS: the released layout |
+| `make signoff` | everything from a clean checkout: the layout, the whole sign-off run, the project's own sign-off scripts, the views and their checks; an own check that fails while signoff/pending lists it counts as open |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC of both modes), then their check (`make check-views`) |
 | `make release` | `make signoff`, `make views`, then `signoff run signoff/enid_che.toml --release` |
-| `make power-breakdown` | full48 (slow corner) and workload (typical corner) power of the final netlist with parasitics, by group and by unit, into `build/power/breakdown`; `make power-breakdown-selftest` sees it fail on five damaged tables |
-| `make drc-full` | the drc check with the PDK's extra rules on the released GDS (about 35 minutes) |
-| `make check-spares` | the spare clusters of the released layout against placement's list: mix, ties, clock, scan chains and reach, and the patch's spares against the patch; `make check-spares-selftest` sees it fail on a layout without the channel's clusters and on one without the patch's first edit |
-| `make eco-patch ECO_BASE=DIR PATCH=FILE ECO_DIR=DIR` | a metal-only patch on the spares of any routed layout, written in the same form as the final layout |
-| `make eco-trial` | the patch stage on a patch that changes no function, judged by the sign-off command's frozen, equivalence and slack checks in a scratch copy, with the layers it changed |
+| `make path-classes` | the worst setup path of each class of paths (SRAM reads and inputs, MAC stages, rotators, scheduler, tracker, gate enables, each port group) at a stage of the layout (`PATH_STAGE`, default final) |
+| `make clock-report` | insertion delay of both clocks against 2.65 ns, the trees' offset, each SRAM clock pin's lead on its capture registers against its bounds, and each bank's read at its clock slew and output load as built |
+| `make power-ratio` | idle and full48 standard-cell power of the final netlist with parasitics at the slow corner, against the grade's bars (1.22 mW, 15.2 mW, 15%) |
+| `make power-breakdown` | full48 (slow corner) and workload (typical corner) power by group and by unit, into `build/power/breakdown`; `make power-breakdown-selftest` sees it fail on five damaged tables |
+| `make drc-full` | the drc check with the PDK's extra rules on the final GDS (about 35 minutes) |
+| `make check-spares` | the spare clusters of the final layout against placement's list: mix, ties, clock, scan chains and reach, and a patch's spares against the patch; `make check-spares-selftest` sees it fail on a layout without the channel's clusters |
+| `make eco-patch ECO_BASE=DIR PATCH=FILE ECO_DIR=DIR` | a metal-only patch on the spares of any routed layout (by default the flow's own), written in the same form as the final layout; `make eco-masks` lists the nets and layers it changed; sign it off with `signoff/enid_che_eco.toml` |
+| `make eco-trial` | the patch stage on a patch that changes no function, on the flow's layout, judged by the patch configuration's frozen, equivalence and slack checks in a scratch copy, with the layers it changed |
+| `make check-base` | release 1.3 built from its commit in `build/base`, its GDS compared with the 1.3 release's SHA-256 (`eco/base_1_3.sha256`); the base of release 1.3.1's patch |
 | `make coef-store-test` | the coefficient store's unit test: one bank access and one `acc_done` for each AXI access, with the bank blocked 0 to 12 cycles; `make coef-store-test-selftest` sees it fail on release 1.3's store and with `access_sent` held at 0 |
-| `make coef-access-count` | the coefficient bank accesses of the testbench's workload run, release 1.3's RTL against the current one |
 | `make prove-coef-access` | the formal proofs of the store's single access per request behind the clock bridge and of the scheduler's read order; `make prove-coef-access-selftest` weakens each assumption, runs release 1.3's store and requires a counterexample from each |
 | `make gating-slack` | the setup slack of every clock gate's enable at the slow corner, on the final netlist with sign-off's parasitics (a report, after `make signoff`) |
 
 Only `SIGNOFF PASS` from `signoff run signoff/enid_che.toml` is signed off. What is not met stands
-in signoff/pending, each row with its figure; there is none at this release.
+in signoff/pending, each row with its figure and cause; at this release the grade's sign-off power
+and idle power stand there.
