@@ -107,7 +107,30 @@ Changes and what each gained
 
 The multiply split took the multiply from +0.016 to +0.69 ns (run ``133-density``) and left the column
 sum at +0.77 ns and the accumulate at +1.30 ns. The SRAM leads took the history read from -0.475 to
-+0.269 ns.
++0.269 ns. The same classes on the release layout (``make path-classes`` in the release run's
+checkout, final stage, the flow's parasitics):
+
+.. code-block:: text
+
+   history_read    0.269  u_history.bank[1].u_ram.u_macro/A_DOUT[57] -> u_history.bank[1].u_ram.rd_data[57]
+   coef_read       0.404  u_coef.bank[1].u_ram.u_macro/A_DOUT[22] -> u_coef.bank[1].u_ram.rd_data[22]
+   history_input   4.663  u_history.bank[2].u_ram.pin_men -> u_history.bank[2].u_ram.u_macro/A_MEN
+   mac_multiply    0.685  u_mac_array.column[1].u_column.partial_high_q[0] -> u_mac_array.column[1].u_column.prod_q[27]
+   mac_sum         0.772  u_mac_array.column[0].u_column.prod_i[8] -> u_mac_array.sum_i[28]
+   mac_accumulate  1.295  u_mac_array.sum_q[5] -> u_mac_array.acc_q[6]
+   pilot_rotator   0.345  u_pilot_unit.u_rotator.table_q[1] -> u_pilot_unit.u_rotator.product_qs_low[24]
+   output_rotator  0.322  u_output_stage.u_rotator.table_q[0] -> u_output_stage.u_rotator.product_qc_low[23]
+   scheduler       0.167  u_scheduler.head[65] -> u_scheduler.a_mode[0]
+   tracker         0.997  u_scheduler.current_write -> u_scheduler.u_tracker.product_q[14]
+   gate_enable     0.768  u_bridge.payload_index[0] -> u_coef.bank[0].u_ram.u_write_gate.u_cell/GATE
+   west_inputs     0.799  cell_valid -> u_cell_input.port_data[56]
+   east_input      0.022  est_ready -> u_output_stage.u_port_gate.u_cell/GATE
+   east_outputs    1.559  u_output_stage.est_valid -> est_valid
+   axi_inputs      3.148  s_axi_awvalid -> u_axi_slave.state[1]
+
+``est_ready`` into the output stage's port gate is the worst path of the block, +0.051 ns at sign-off:
+the gate's latch takes its enable before the clock that the tree brings to the gate, which stands
+early on the tree, so the 2.8 ns left inside the block are shared with the latch's setup.
 
 SRAM leads and insertion
 ------------------------
