@@ -914,3 +914,14 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed
+   * - 20:50 to 20:58 (26th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - c19eb1f
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed
