@@ -25,7 +25,11 @@ power_flow_spef_typ := final.spef
 power_flow_spef = $(if $(filter %/final.v,$(POWER_NETLIST)),$(wildcard $(dir $(POWER_NETLIST))$(power_flow_spef_$(POWER_CORNER))))
 POWER_SPEF ?= $(or $(power_signoff_spef),$(power_flow_spef))
 
-POWER_OPTIONS = --jobs 4 --sdc constraints/func.sdc --corner $(POWER_CORNER) \
+# POWER_PERIOD_NS runs the testbench and the power analysis at another core clock, such as 9.708 for the
+# 103 MHz grade, with both clocks of the constraints set to it and axi_clk at twice the period.
+POWER_PERIOD_NS ?=
+POWER_SDC = $(if $(POWER_PERIOD_NS),$(POWER_DIR)/func_$(POWER_PERIOD_NS).sdc,constraints/func.sdc)
+POWER_OPTIONS = --jobs 4 --sdc $(POWER_SDC) --corner $(POWER_CORNER) $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS)) \
   --liberty $(POWER_PLATFORM)/lib/sg13g2_stdcell_$(POWER_LIBRARY).lib \
   $(foreach m,$(POWER_MACROS),--liberty $(POWER_PLATFORM)/lib/$(m)_$(POWER_LIBRARY).lib) \
   --lef $(POWER_PLATFORM)/lef/sg13g2_tech.lef --lef $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -42,7 +46,12 @@ POWER_IDLE_MAX_MW ?= 1.22
 POWER_FULL48_MAX_MW ?= 15.2
 POWER_LIMITS = $(if $(filter slow,$(POWER_CORNER)),--idle-max-mw $(POWER_IDLE_MAX_MW) --full48-max-mw $(POWER_FULL48_MAX_MW))
 
-power-ratio:
+$(POWER_DIR)/func_%.sdc: constraints/func.sdc
+	@mkdir -p $(POWER_DIR)
+	awk -v period=$* '/^create_clock -name clk /{$$5 = period} /^create_clock -name axi_clk /{$$5 = 2 * period} {print}' $< > $@
+	@grep '^create_clock' $@
+
+power-ratio: $(if $(POWER_PERIOD_NS),$(POWER_SDC))
 	@test -n "$(POWER_LIBRARY)" || { echo "power_ratio: POWER_CORNER must be slow or typ"; exit 1; }
 	python3 scripts/power_ratio.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --work $(POWER_DIR)/ratio $(POWER_OPTIONS) $(POWER_LIMITS)

@@ -1,7 +1,7 @@
 # Enid-CHE power breakdown by group and by unit
 
 # full48 at the slow corner, where the requirements take the power targets, and the workload run at the typical
-# corner, where sign-off reports its power
+# corner, where sign-off reports its power. BREAKDOWN_RUNS=idle:slow splits the idle run's power.
 BREAKDOWN_DIR ?= build/power/breakdown
 BREAKDOWN_RUNS ?= full48:slow workload:typ
 BREAKDOWN_NETLIST ?= $(POWER_FLOW_DIR)/final.v

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Enid-CHE power breakdown by group and by unit
 #
-# Simulates the full48 and workload runs of the testbench on a netlist, takes each run's activity over its power
+# Simulates runs of the testbench (full48, workload, idle) on a netlist, takes each run's activity over its power
 # window, has OpenROAD's power analysis give the power of every instance at the run's corner, and splits it:
 #
 #   groups: clock buffers and gates, registers, combinational logic, buffers inserted by repair and port
@@ -36,8 +36,10 @@ DUMP_SCRIPT = os.path.join(HERE, "power_breakdown.tcl")
 SAIF_SCOPE = power_ratio.SAIF_SCOPE
 CELLS_PER_SYMBOL = 213
 STREAMS = 48
-# cells of each run inside its window, the first cell opening it
-WINDOW_CELLS = {"full48": STREAMS * CELLS_PER_SYMBOL - 1, "workload": 2 * STREAMS * CELLS_PER_SYMBOL - 1}
+# cells of each run inside its window after the first (the idle window opens on a status poll)
+WINDOW_CELLS = {"full48": STREAMS * CELLS_PER_SYMBOL - 1, "workload": 2 * STREAMS * CELLS_PER_SYMBOL - 1, "idle": 0}
+# AXI reads inside the idle window, the polling that the idle target allows
+WINDOW_READS = {"idle": power_ratio.IDLE_POLLS}
 
 GROUPS = [
     ("clock", "clock buffers and gates"),
@@ -335,13 +337,16 @@ def simulate(arguments, binary, period_ns, work, runs):
             failures.append(f"the {run} run {'timed out' if status is None else 'failed'}, see {log_path}")
         if [line for line in lines if line.startswith("BENCH ")] != ["BENCH PASS"]:
             failures.append(f"the testbench did not pass {run} on the netlist, see {log_path}")
-        window = [re.match(r"power window: closed at [\d.]+ ns, (\d+) cells", line) for line in lines]
+        window = [re.match(r"power window: closed at [\d.]+ ns, (\d+) cells(?: and (\d+) AXI reads)?", line)
+                  for line in lines]
         window = [match for match in window if match]
         if len(window) != 1:
             failures.append(f"the {run} run reports no closed window")
         elif int(window[0].group(1)) != WINDOW_CELLS[run]:
             failures.append(f"the {run} window holds {window[0].group(1)} cells after the first, "
                             f"not {WINDOW_CELLS[run]}")
+        elif run in WINDOW_READS and window[0].group(2) != str(WINDOW_READS[run]):
+            failures.append(f"the {run} window holds {window[0].group(2)} AXI reads, not {WINDOW_READS[run]}")
         for line in lines:
             if line.startswith("power window:"):
                 say(f"{run}: {line.split(': ', 1)[1]}")
@@ -423,7 +428,7 @@ def main():
     for value in arguments.run:
         run, _, corner = value.partition(":")
         if run not in WINDOW_CELLS or not corner:
-            return verdict([f"--run takes full48 or workload with a corner, not {value}"])
+            return verdict([f"--run takes full48, workload or idle with a corner, not {value}"])
         runs.append((run, corner))
     if not runs:
         return verdict(["no run given"])

@@ -457,6 +457,7 @@ def main():
     parser.add_argument("--full48-max-mw", type=float, help="most full48 standard-cell power in mW")
     parser.add_argument("--full48-saif", help="take this activity instead of simulating full48")
     parser.add_argument("--idle-saif", help="take this activity instead of simulating idle")
+    parser.add_argument("--period-ns", type=float, help="core clock period of the runs, else the design's")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each of build, simulation and power")
     arguments = parser.parse_args()
@@ -476,8 +477,8 @@ def main():
     with open(arguments.design) as handle:
         design = json.load(handle)
     bench_files = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
-    period_ns = design["clocks"][0]["period_ns"]
-    say(f"netlist {arguments.netlist}, parasitics {arguments.spef or 'none'}")
+    period_ns = arguments.period_ns or design["clocks"][0]["period_ns"]
+    say(f"netlist {arguments.netlist}, parasitics {arguments.spef or 'none'}, clk period {period_ns} ns")
     say(f"libraries {', '.join(os.path.basename(path) for path in arguments.liberty)}")
 
     # Copy the netlist and its parasitics first, so that a layout run that rewrites them meanwhile can't
