@@ -52,6 +52,11 @@ define prove_equal
 	  tail -5 eqcheck.log; exit $$status
 endef
 
+# true when the last proof in folder $(1) found a difference, not merely no answer
+define proof_found_difference
+grep -qE 'Verdict: NOT-EQUIVALENT \(exit 1\)' $(1)/eqcheck.log
+endef
+
 # registers and pins whose function differs between netlists $(1) and $(2), with registers paired by name, in
 # folder $(3). eqcheck answers 1 where they differ, which is the expected answer here; 0 says that nothing
 # differs, and anything else that it could not compare, so both fail.
