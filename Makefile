@@ -162,6 +162,28 @@ check-spares-selftest: $(LAYOUT_DIR)/final.def
 equivalence: $(FLOW_DIR)/place.def
 	$(call prove_equal,$(FLOW_DIR)/place.v,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/stages)
 
+# final netlist of the layout against the RTL, with synthesis's stages as hints
+EQUIVALENCE_HINTS = $(firstword $(wildcard $(LAYOUT_DIR)/stages $(FLOW_DIR)/stages))
+.PHONY: equivalence-final equivalence-final-case equivalence-final-selftest
+equivalence-final: $(LAYOUT_DIR)/final.def
+	$(call prove_equal,$(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/equivalence_final,$(EQUIVALENCE_HINTS))
+
+# the same proof must fail on the final netlist with one NAND2 made an AND2
+EQUIVALENCE_CASE_DIR = $(LAYOUT_DIR)/equivalence_case
+equivalence-final-case:
+	@mkdir -p $(LAYOUT_DIR)/equivalence_case_netlist
+	python3 tests/cases/netlist_gate_swap.py --netlist $(LAYOUT_DIR)/final.v --out $(LAYOUT_DIR)/equivalence_case_netlist/final.v
+	$(call prove_equal,$(LAYOUT_DIR)/equivalence_case_netlist/final.v,$(EQUIVALENCE_CASE_DIR),$(EQUIVALENCE_HINTS))
+
+equivalence-final-selftest: $(LAYOUT_DIR)/final.def
+	@echo "equivalence-final-selftest: the final netlist with one gate changed, expected to fail"
+	@if $(MAKE) --no-print-directory equivalence-final-case > $(LAYOUT_DIR)/equivalence_case.out 2>&1; then \
+	  tail -5 $(LAYOUT_DIR)/equivalence_case.out; echo "equivalence-final-selftest: FAIL, the changed netlist passed"; exit 1; fi
+	@grep -E '^netlist_gate_swap:' $(LAYOUT_DIR)/equivalence_case.out
+	@$(call proof_found_difference,$(EQUIVALENCE_CASE_DIR)) || \
+	  { tail -5 $(LAYOUT_DIR)/equivalence_case.out; echo "equivalence-final-selftest: FAIL, no difference was found"; exit 1; }
+	@echo "equivalence-final-selftest: the changed netlist failed as it must"
+
 # what CI runs
 ci-flow: place check-floorplan check-floorplan-test early equivalence
 
@@ -352,6 +374,7 @@ signoff:
 	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
 	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(LAYOUT_DIR) \
 	  -D design_json=$(DESIGN_JSON); \
+	step equivalence-final $(MAKE) --no-print-directory equivalence-final equivalence-final-selftest; \
 	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step clock-report $(MAKE) --no-print-directory clock-report; \
