@@ -16,7 +16,10 @@ breakdown_corner_options = --liberty $(1):$(POWER_PLATFORM)/lib/sg13g2_stdcell_$
   $(foreach m,$(POWER_MACROS),--liberty $(1):$(POWER_PLATFORM)/lib/$(m)_$(power_library_$(1)).lib) \
   --spef $(1):$(BREAKDOWN_SPEF_$(1))
 
-BREAKDOWN_OPTIONS = --jobs 8 --sdc constraints/func.sdc \
+# BREAKDOWN_PERIOD_NS runs at another core clock, as POWER_PERIOD_NS does for the power ratio.
+BREAKDOWN_PERIOD_NS ?=
+BREAKDOWN_SDC = $(if $(BREAKDOWN_PERIOD_NS),$(POWER_DIR)/func_$(BREAKDOWN_PERIOD_NS).sdc,constraints/func.sdc)
+BREAKDOWN_OPTIONS = --jobs 8 --sdc $(BREAKDOWN_SDC) $(if $(BREAKDOWN_PERIOD_NS),--period-ns $(BREAKDOWN_PERIOD_NS)) \
   $(foreach run,$(BREAKDOWN_RUNS),--run $(run)) \
   $(foreach corner,$(sort $(foreach run,$(BREAKDOWN_RUNS),$(lastword $(subst :, ,$(run))))),$(call breakdown_corner_options,$(corner))) \
   --lef $(POWER_PLATFORM)/lef/sg13g2_tech.lef --lef $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -27,7 +30,7 @@ BREAKDOWN_OPTIONS = --jobs 8 --sdc constraints/func.sdc \
 
 .PHONY: power-breakdown power-breakdown-selftest
 
-power-breakdown:
+power-breakdown: $(if $(BREAKDOWN_PERIOD_NS),$(BREAKDOWN_SDC))
 	python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) --work $(BREAKDOWN_DIR) $(BREAKDOWN_OPTIONS)
 
 # Damaged copies of the last run's tables must each fail: a unit taken out, a group taken out, a total that the

@@ -402,6 +402,7 @@ def main():
     parser.add_argument("--cell-model", action="append", default=[], help="models of cells that Liberty leaves out")
     parser.add_argument("--from-tables", action="append", default=[],
                         help="RUN:CORNER:TABLE, split a table written before instead of simulating")
+    parser.add_argument("--period-ns", type=float, help="core clock period of the runs, else the design's")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each of build, simulation and power")
     arguments = parser.parse_args()
@@ -448,7 +449,7 @@ def main():
     if absent:
         return verdict([f"{path} is missing" for path in absent])
     bench_files = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
-    period_ns = design["clocks"][0]["period_ns"]
+    period_ns = arguments.period_ns or design["clocks"][0]["period_ns"]
 
     # copy the netlist and its parasitics, so that a layout run meanwhile can't mix two layouts
     snapshot = os.path.join(arguments.work, "netlist.v")
@@ -460,7 +461,8 @@ def main():
         if os.path.abspath(arguments.spef[corner]) != os.path.abspath(copy):
             power_ratio.shutil.copyfile(arguments.spef[corner], copy)
         arguments.spef[corner] = copy
-    say(f"netlist {arguments.netlist}, runs {', '.join(f'{run} at {corner}' for run, corner in runs)}")
+    say(f"netlist {arguments.netlist}, runs {', '.join(f'{run} at {corner}' for run, corner in runs)}, "
+        f"clk period {period_ns} ns")
 
     # the simulation model takes the cell functions of the first corner's cell library
     arguments.liberty_first = arguments.liberty[runs[0][1]]
