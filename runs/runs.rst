@@ -925,3 +925,50 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed
+   * - 22:10 to 22:18 (26th)
+     - ``idle-14``: ``make power-breakdown BREAKDOWN_RUNS=idle:slow`` on the release layout's netlist and
+       slow parasitics
+     - 2e506d9 layout, scripts of ea31f02
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Speed grade 133 MHz, Power; idle 1.4148 mW, clock network 1.061 mW of it
+   * - 22:11 to 22:23 (26th)
+     - ``103-14``: ``make power-ratio POWER_PERIOD_NS=9.708`` on the release layout's netlist and slow
+       parasitics
+     - 2e506d9 layout, scripts of ea31f02
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Speed grade 133 MHz; release 1.4 at 103 MHz: full48 13.51 mW, idle 1.106 mW (8.19%)
+   * - 22:15 to 22:17 (26th)
+     - ``make equivalence-final`` and its self-test on the release layout
+     - 2e506d9 layout, 0a6acab
+     - equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Speed grade 133 MHz, Equivalence; final netlist equal to the RTL in full, the changed netlist not
+   * - 22:32 to 22:40 (26th)
+     - ``idle-131``: ``make power-breakdown BREAKDOWN_RUNS=idle:slow BREAKDOWN_PERIOD_NS=9.708`` on
+       release 1.3.1's patched final netlist and the flow's slow parasitics
+     - 0f6bb3d layout, scripts of 9a217ca
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Speed grade 133 MHz, Power; idle 0.916 mW, clock network 0.613 mW of it

@@ -196,30 +196,11 @@ the count (19 tracks), but only by hiding the detailed router's room, and was no
 Power
 -----
 
-The grade's bars are release 1.3.1's figures scaled by the clock (133.33 / 103) with 5% for the
-grade's stages and upsizing. Full48 meets its bar, but the sign-off power and the idle power do not
-(release run): the workload run draws 29.23 mW at the typical corner against 26.4 mW, and idle
-draws 1.415 mW against 1.22 mW. The sign-off power report, summed by kind of cell, puts the difference
-in the clock network and the flip-flops:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cells, workload run, typical corner
-     - 1.3.1 scaled by the clock
-     - 1.4
-   * - flip-flops (8,122 and 8,437)
-     - 10.28 mW
-     - 12.03 mW
-   * - clock buffers (2,350 and 2,444)
-     - 5.98 mW
-     - 8.21 mW
-   * - SRAMs
-     - 5.33 mW
-     - 5.33 mW
-   * - logic, repair buffers and gates
-     - 3.52 mW
-     - 3.66 mW
+The grade's bars are release 1.3.1's figures scaled by the clock (133.33 / 103 = 1.2945) with 5% for the
+grade's stages and upsizing: 19.40 mW x 1.2945 x 1.05 = 26.4 mW for the sign-off power, 0.897 mW x 1.2945 x
+1.05 = 1.22 mW for idle and 11.16 mW x 1.2945 x 1.05 = 15.2 mW for full48. Full48 meets its bar, but the
+sign-off power and the idle power do not (release run): the workload run draws 29.23 mW at the typical
+corner against 26.4 mW, and idle draws 1.415 mW against 1.22 mW.
 
 The tree pads every branch to the SRAM clock's arrival plus the lead, partly above the unit gates,
 where the clock runs in idle too: the free-running part of the ``clk`` tree holds 17.2 mm of wire
@@ -249,6 +230,105 @@ MAC cycle. Three tries each, on the layout of ``133-tie``:
 
 Both stay open in signoff/pending with these figures, and release 1.4 is not signed off at the grade.
 
+Sign-off power against its bar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check of the release run writes the power of every instance (workload run, typical
+corner, sign-off's parasitics). Summed by kind of cell, with release 1.3.1's release run scaled by the
+clock beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells, workload run, typical corner
+     - 1.3.1 scaled by the clock
+     - 1.4
+     - set by
+   * - flip-flops (8,122 and 8,437)
+     - 10.28 mW
+     - 12.03 mW
+     - the RTL
+   * - SRAMs (1.4: six history banks 3.38 mW, two coefficient banks 1.96 mW)
+     - 5.33 mW
+     - 5.33 mW
+     - the memories and the workload's accesses
+   * - logic 1.87 mW, repair buffers 1.17 mW, clock gates 0.62 mW (1.4)
+     - 3.52 mW
+     - 3.66 mW
+     - the RTL and the repairs
+   * - clock buffers (2,350 and 2,440)
+     - 5.98 mW
+     - 8.21 mW
+     - the clock tree
+   * - all
+     - 25.11 mW
+     - 29.23 mW
+     -
+
+The first three rows of 1.4 come to 21.02 mW and leave 26.4 - 21.02 = 5.38 mW for the clock buffers.
+Release 1.3.1's tree, scaled by the clock, draws 5.98 mW without any SRAM lead built as skew, so 1.4's
+RTL and memories with that tree would draw about 27.0 mW, 0.60 mW over the bar. The workload bar
+therefore cannot be met by the clock tree alone with this RTL and these memories. With a tree as
+small as 1.3.1's the flip-flops, SRAMs and logic would have to give up at least 0.60 mW, and with the
+tree as built 2.83 mW. The places where that power is:
+
+* The MAC array's 771 flip-flops draw 3.84 mW, and the multiply's partial-product stage, new at 1.4,
+  264 of them and 1.53 mW. They load in every MAC cycle, so a clock gate cannot take it away. A
+  multiply that closes in one stage at 7.5 ns, or a split that registers fewer bits, would give part
+  of it back. In run ``133-first`` the one-stage multiply closed at +0.016 ns before any lead was built.
+* A history read costs 91.8 pJ in the 1024x64 macro and 68.9 pJ in a 512x64 one (typical corner, the
+  PDK's Liberty), and the six history banks draw 3.38 mW. Banks of 512 words would take about a
+  quarter of that, some 0.8 mW, but the history would need twelve of them, fourteen SRAM macros in
+  all where the specification allows eight.
+* The clock buffers draw 2.23 mW more than 1.3.1's scaled tree: the padding that builds the SRAM leads
+  and the buffers that the insertion cap grows (three tries above).
+
+Idle power against its bar
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown BREAKDOWN_RUNS=idle:slow`` split the idle run's power on the release layout
+(run ``idle-14``: the netlist and sign-off slow parasitics that the release run's power ratio used,
+22:10 to 22:18 UTC, POWER BREAKDOWN PASS, 1.4148 mW as in the release run) and on release 1.3.1's
+layout (run ``idle-131``: its patched final netlist and the flow's slow parasitics, at 9.708 ns with
+``BREAKDOWN_PERIOD_NS=9.708``, 22:32 to 22:40 UTC, 0.916 mW, 2% above the 0.897 mW of its release run on sign-off's
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard cells, idle run, slow corner
+     - 1.3.1 at 103 MHz
+     - 1.3.1 scaled by the clock
+     - 1.4 at 133.33 MHz
+   * - clock buffers and gates
+     - 0.613 mW
+     - 0.794 mW
+     - 1.061 mW
+   * - registers
+     - 0.210 mW
+     - 0.272 mW
+     - 0.262 mW
+   * - logic and repair buffers
+     - 0.093 mW
+     - 0.120 mW
+     - 0.092 mW
+   * - all
+     - 0.916 mW
+     - 1.186 mW
+     - 1.415 mW
+
+The registers and logic of 1.4 draw 0.354 mW in idle and leave 1.22 - 0.354 = 0.866 mW for the
+clock network, against 1.061 mW as built and 0.794 mW for 1.3.1's tree scaled by the clock. Unlike
+the workload bar, the idle bar is within reach of the clock tree: the network that runs in idle
+would have to draw 0.195 mW (18%) less. By unit, the clock power in idle rose most in the scheduler
+(0.107 mW against 0.045 mW scaled), the register file (0.273 against 0.207 mW) and the history
+(0.058 against 0.012 mW). The breakdown shares a free-running buffer among the units by the registers
+below it, so these figures follow the longer free-running trunk rather than one unit's gates. For
+the bar to be met, the padding that builds the SRAM leads would have to stand below the unit gates,
+where the clock stops in idle, instead of above them, or the leads would have to be built without
+padding every other branch. In run ``133-head`` the tree builder moved the macro gates back, and no
+other way of building the leads was tried.
+
 Patch trial
 -----------
 
@@ -269,6 +349,54 @@ scan flip-flop of a clock, so the chains of each clock differ by at most 1% of t
 release layout the ``clk`` chains hold 1,154 to 1,155 flip-flops and the ``axi_clk`` chains 887 to
 888, against 1,080 to 1,107 and 880 to 892 at release 1.3.1; the longest takes 1,155 x 40 ns = 46.2 us
 to shift at 25 MHz (``make check-floorplan``), and ``make scan-shift`` flushes all eight.
+
+Equivalence
+-----------
+
+Four equivalence runs cover the 1.4 netlists. Two are the sign-off command's, in the release run; two
+are the project's own proofs, which take the RTL through synthesis's reference netlist and let the
+registers of the two sides differ in number and name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - run
+     - compares
+     - proved in full
+     - rests on simulation
+   * - sign-off RTL check, release run
+     - synthesized netlist against the RTL
+     - 26,532 of 27,175 compare points: 99 outputs, 7,627 of 8,270 registers' next states, 8,261 clocks,
+       8,261 resets, 2,284 SRAM inputs
+     - 643 next states, with no difference in 64 random runs of 20,000 cycles
+   * - sign-off equivalence check, release run
+     - final netlist against the synthesized netlist
+     - all 27,175 points
+     - nothing
+   * - the flow's proof in CI (``make equivalence``), clean clone of c19eb1f, 20:50 UTC
+     - placed netlist against the RTL
+     - equivalent: 107 outputs and 2,284 SRAM input pins compared
+     - nothing
+   * - ``make equivalence-final``, release layout, 22:16 UTC
+     - final netlist against the RTL
+     - equivalent: 107 outputs and 2,284 SRAM input pins compared
+     - nothing
+
+The 643 next states that the RTL check leaves to simulation are all in multipliers and the sums
+behind them: the MAC columns' partial products (204) and one bit of the column sum, the pilot and
+output rotators' products and sums (204 each), the tracker's products (24) and the pilot unit's ramp
+(6). The check's answer for them rests on 64 runs of 20,000 random cycles, which cannot rule out a
+difference that needs a rare operand. The proof of the final netlist closes that gap for the
+released netlist: it compares every output and SRAM input of the final netlist with the RTL and
+found no difference in 29 s (``make equivalence-final``; its self-test found the difference in the
+final netlist with one NAND2 made an AND2, 22:15 UTC).
+
+Every run holds ``scan_en`` at 0, so the scan paths rest on the scan shift simulation, and the
+sign-off checks leave the eight ``scan_out`` ports uncompared. The SRAMs are compared at their pins.
+The project's proofs let the RTL start in whichever state serves, take an X of the RTL as either
+value, and do not look for glitches on clocks or resets. The proof of the final netlist set aside its
+136,047 fill cells and the four antenna diodes, which only load a net.
 
 Against release 1.3.1
 ---------------------
@@ -315,6 +443,14 @@ Release 1.3.1: its release run (commit 0f6bb3d, 103 MHz). Release 1.4: its relea
    * - scan chains, ``clk`` and ``axi_clk``
      - 1,080 to 1,107 and 880 to 892
      - 1,154 to 1,155 and 887 to 888
+   * - full48 and idle power at 103 MHz, standard cells, slow corner
+     - 11.16 mW and 0.897 mW (8.04%)
+     - 13.51 mW and 1.106 mW (8.19%), run ``103-14``
+
+Run ``103-14`` (``make power-ratio POWER_PERIOD_NS=9.708`` on the netlist and sign-off slow parasitics
+of the release run's power ratio, 22:11 to 22:23 UTC) ran the testbench and the power analysis of the
+1.4 layout at 9.708 ns. At 103 MHz release 1.4 draws 21% more than release 1.3.1 at full load and 23%
+more in idle. No breakdown and no timing run were made at 9.708 ns.
 
 What failed or went unchecked
 -----------------------------
@@ -331,6 +467,11 @@ What failed or went unchecked
 * A power run of a layout outside ``build/flow`` picked the parasitics of an earlier sign-off run, which
   ``make power-ratio`` prefers; it was stopped and run again with ``POWER_SPEF`` given.
 * The disk filled during the runs of 17:55 to 18:00 and stopped run ``133-cap``'s ECO; it was run again.
+* The proof of the final netlist against the RTL (``make equivalence-final``) was added after the release
+  run and ran alone on its layout; the release run's own equivalence rested on the sign-off RTL check,
+  with 643 compare points on random simulation.
+* The power at 103 MHz (run ``103-14``) and the idle breakdowns (``idle-14``, ``idle-131``) ran after the
+  release run on its files. Release 1.3.1's idle breakdown took the flow's parasitics, not sign-off's.
 * The setup margin, +0.051 ns on ``est_ready`` into the output stage's port gate, rests on the flow's
   extraction matching the sign-off command's; the flow read +0.022 ns there.
 * Not run: crosstalk, and the tree builder's own reasons for its depth at 7.5 ns, which its log does
