@@ -9,6 +9,60 @@ run. Release 1.4 is the 133 MHz grade, ``clk`` at 7.5 ns and ``axi_clk`` at 15.0
 signed off at the grade: its sign-off power and idle power stand in signoff/pending. Release 1.3.1
 (commit 0f6bb3d) stays the signed-off 103 MHz release, and its notes give its figures.
 
+Choosing a release
+------------------
+
+For a chip at 103 MHz, take release 1.3.1. It is signed off there (``SIGNOFF PASS`` at the release
+bars), and at that clock release 1.4 draws more power and gives every estimate one cycle later.
+Release 1.4 is the only layout for 133.33 MHz. It meets every timing, layout and test target of the
+grade, but its sign-off power and idle power are over the grade's bars, so your power budget must
+take the figures below rather than the bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3.1 at 103 MHz
+     - 1.4 at 103 MHz
+     - 1.4 at 133.33 MHz
+   * - sign-off verdict
+     - ``SIGNOFF PASS`` (release run of 0f6bb3d)
+     - not timed or signed off at 9.708 ns
+     - not signed off: two power bars open
+   * - setup and hold slack, sign-off
+     - +1.795 ns, +0.107 ns
+     - not run
+     - +0.051 ns, +0.092 ns
+   * - full48 and idle power, standard cells, slow corner
+     - 11.16 mW and 0.897 mW
+     - 13.51 mW and 1.106 mW (run ``103-14``)
+     - 14.34 mW and 1.415 mW
+   * - sign-off power, workload run, typical corner
+     - 19.40 mW
+     - not run
+     - 29.23 mW
+   * - estimate latency, first estimate of the workload run
+     - 59 core cycles
+     - 60 core cycles
+     - 60 core cycles
+   * - estimate rate, workload run
+     - 4.669 M/s
+     - not run (one estimate every 22 read cycles, as in 1.3.1)
+     - 6.043 M/s
+   * - insertion delay, ``clk`` and ``axi_clk``
+     - 2.503 ns and 2.401 ns
+     - as at 133.33 MHz
+     - 2.618 ns and 2.537 ns
+   * - free spare clusters
+     - 80 of 81
+     - 88 of 88
+     - 88 of 88
+
+Run ``103-14`` ran the testbench and the power analysis of the 1.4 release layout at 9.708 ns (``make
+power-ratio POWER_PERIOD_NS=9.708``, 2026-12-26 22:11 to 22:23 UTC, record "Speed grade 133 MHz"). No
+timing run was made on 1.4 at 9.708 ns, and its views and SDC are at 7.5 ns. The 1.3.1 column is
+from the Enid-CHE 1.3.1 release notes.
+
 Views
 -----
 
@@ -127,7 +181,17 @@ leaves outside:
      -
      -
 
-The ready signals carry the same budget as their data. Each input is taken as driven by
+The ready signals carry the same budget as their data. ``est_ready`` has the least margin of any
+path in the block: +0.051 ns at sign-off (slow corner, release run) and +0.022 ns on the flow's own
+parasitics (``make path-classes`` on the release layout). The budget leaves 2.8 ns inside the block
+for a path into a register, but ``est_ready`` goes into the output stage's port clock gate. Its latch
+needs the enable 0.22 ns before the gate's clock, and that clock arrives 0.89 ns before the register
+clock that the budget counts from, since the gate stands near the head of the tree. Of the 1.68 ns
+that remain, the hold-repair delay cell at the pin takes 0.53 ns and four gates 1.10 ns. Drive
+``est_ready`` within its 4.4 ns and from a driver at least as strong as ``sg13g2_buf_2``. The view check holds the timing models to 0.06 ns of the block's own timing,
+which is more than this margin, so keep 0.06 ns in hand on this arc in the chip's timing.
+
+Each input is taken as driven by
 ``sg13g2_buf_2`` and each clock by ``sg13g2_buf_8``. In shift mode every port has 10 ns each way
 at 40 ns on both clocks.
 
