@@ -130,7 +130,7 @@ Release 1.3.1: its release run (commit 0f6bb3d, 103 MHz). Release 1.4: the relea
      - 19.40 mW
      - 29.23 mW (bar 26.4 mW, open)
    * - idle power, standard cells
-     - 0.897 mW, 8.03% of full load
+     - 0.897 mW, 8.04% of full load
      - 1.415 mW, 9.86% (bars 1.22 mW and 15%, open)
    * - estimate rate, ``workload`` run
      - 4.669 M/s
@@ -172,17 +172,34 @@ Release 1.3.1: its release run (commit 0f6bb3d, 103 MHz). Release 1.4: the relea
      - 862 rules, no marker
      - 862 rules, no marker (19:29 to 20:12 UTC)
 
+Equivalence
+-----------
+
+The release run's two equivalence checks do not prove the whole netlist. The sign-off command's check
+of the final netlist against the synthesized netlist proved all 27,175 compare points. Its RTL check
+of the synthesized netlist proved 26,532 of them and rests the other 643, all register next states
+in the multipliers and the sums behind them (MAC partial products, both rotators, the tracker's
+products, the pilot ramp), on 64 random runs of 20,000 cycles, which found no difference. The flow's
+proof in CI proves the placed netlist equal to the RTL in full. After the release run, ``make
+equivalence-final`` proved the release's final netlist equal to the RTL in full (22:16 UTC, 29 s,
+every output and SRAM input compared), and it now runs in ``make signoff`` with a self-test. Every
+check holds ``scan_en`` at 0, so the scan paths rest on the scan shift simulation. The record "Speed
+grade 133 MHz" gives the counts of each run.
+
 Open items
 ----------
 
 Two targets of the grade are open in signoff/pending, each after three tries (record "Speed grade
 133 MHz", Power):
 
-* The sign-off power, 29.23 mW against 26.4 mW. The SRAM leads are built as skew, so the tree pads its
-  other branches, and the insertion cap grows clock buffers; the clock buffers and flip-flops draw about
-  4 mW more than release 1.3.1's figure scaled by the clock.
+* The sign-off power, 29.23 mW against 26.4 mW. The flip-flops (12.03 mW), SRAMs (5.33 mW) and logic
+  (3.66 mW) leave 5.38 mW of the bar for the clock buffers, which draw 8.21 mW as built and would draw
+  5.98 mW as release 1.3.1's tree scaled by the clock. So the bar cannot be met by the clock tree alone
+  with this RTL and these memories: at least 0.60 mW would have to come from the RTL or the memories.
 * The idle standard-cell power, 1.415 mW against 1.22 mW (the ratio, 9.86%, meets its 15%). The
-  free-running part of the ``clk`` tree has grown from 9.8 mm of wire to 17.2 mm.
+  registers and logic leave 0.866 mW of the bar for the clock network, which draws 1.061 mW as built and
+  0.794 mW as 1.3.1's tree scaled by the clock, so this bar is a matter of the tree. The free-running
+  part of the ``clk`` tree has grown from 9.8 mm of wire to 17.2 mm.
 
 So release 1.4 is not signed off at the grade, and release 1.3.1 stays the signed-off 103 MHz
 release. The setup margin is thin (+0.051 ns on ``est_ready``), and the cover of the placement needs

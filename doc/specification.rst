@@ -1114,7 +1114,8 @@ Sign-off
 --------
 
 ``make signoff`` builds the layout with the flow, and runs ``signoff run signoff/enid_che.toml``
-and the project's own scripts on it: four-state simulation of the RTL and final netlist, scan shift
+and the project's own scripts on it: the equivalence proof of the final netlist against the RTL,
+four-state simulation of the RTL and final netlist, scan shift
 through every chain, the clock report (insertion delay to every sink, the two trees' offset, the SRAM
 clock leads and each bank's read slack), the gating slack report, the floorplan check on the placed
 design, the spare check, the TopMetal2 check, the idle power ratio with the grade's power bars, the
@@ -1122,6 +1123,12 @@ power breakdown, the supply current density, and the views with their check. ``m
 the sign-off command's release bars. Up to release 1.3.1 it built release 1.3's layout from its
 commit and signed off the patched layout instead. A metal-only patch of the 1.4 layout is signed off
 with its own configuration, ``signoff/enid_che_eco.toml``, which adds the ``[frozen]`` table.
+
+The sign-off command's RTL check proves most of the synthesized netlist against the RTL and leaves
+the register next states of the multipliers (643 of 27,175 compare points at release 1.4) to random
+simulation. The final netlist is therefore proved against the RTL by the project's own proof as
+well, in full, and the sign-off command's equivalence check proves it against the synthesized
+netlist (record "Speed grade 133 MHz", Equivalence).
 
 No run analyses crosstalk or noise, electromigration on signal nets, the inside of the SRAMs (DRC
 and LVS take them as black boxes) or the PDK's density rules. The PDK's extra DRC rules are left
