@@ -265,6 +265,11 @@ clock beside it:
      - 29.23 mW
      -
 
+The project's own breakdown of the release layout (``make power-breakdown`` in the release run)
+splits the workload run's busy window, not the whole run, and so gives more, 31.21 mW, in the same
+order: registers 12.56 mW, clock buffers and gates 9.28 mW, SRAMs 6.21 mW, logic and repair buffers
+3.16 mW.
+
 The first three rows of 1.4 come to 21.02 mW and leave 26.4 - 21.02 = 5.38 mW for the clock buffers.
 Release 1.3.1's tree, scaled by the clock, draws 5.98 mW without any SRAM lead built as skew, so 1.4's
 RTL and memories with that tree would draw about 27.0 mW, 0.60 mW over the bar. The workload bar
@@ -273,7 +278,7 @@ small as 1.3.1's the flip-flops, SRAMs and logic would have to give up at least 
 tree as built 2.83 mW. The places where that power is:
 
 * The MAC array's 771 flip-flops draw 3.84 mW, and the multiply's partial-product stage, new at 1.4,
-  264 of them and 1.53 mW. They load in every MAC cycle, so a clock gate cannot take it away. A
+  264 of them and 1.53 mW, most of the flip-flops' rise of 1.75 mW over 1.3.1's scaled figure. They load in every MAC cycle, so a clock gate cannot take it away. A
   multiply that closes in one stage at 7.5 ns, or a split that registers fewer bits, would give part
   of it back. In run ``133-first`` the one-stage multiply closed at +0.016 ns before any lead was built.
 * A history read costs 91.8 pJ in the 1024x64 macro and 68.9 pJ in a 512x64 one (typical corner, the
