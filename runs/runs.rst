@@ -972,3 +972,25 @@ hold, where a row gives it, is higher.
      - -
      - -
      - Speed grade 133 MHz, Power; idle 0.916 mW, clock network 0.613 mW of it
+   * - 22:41 to 22:46 (26th)
+     - ``make finish THREADS=8``, then ``make equivalence-final equivalence-final-selftest``, clean clone
+     - 02f58bb
+     - GDS, equivalence
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - GDS equal to release 1.4's (f6bd194d...); final netlist equal to the RTL, the changed netlist not
+   * - 22:41 to 22:50 (26th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - 02f58bb
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed
