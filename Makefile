@@ -16,7 +16,33 @@ FLOW_DIR := build/flow
 RTL_PARAMETERS :=
 endif
 
-FUNC_SDC := constraints/func.sdc
+# The layout is built once, with the 133.33 MHz grade's functional constraints, which hold the specification's
+# 103 MHz grade too. Nothing that builds it reads the grade being signed off.
+FUNC_SDC := constraints/func_133.sdc
+
+# Speed grades. The one layout is signed off at each grade by the grade's own configuration (signoff/LEVEL.toml),
+# design description (clock periods and bench runs) and functional constraints; the port budgets are the same in
+# ns. GRADE picks the grade of the targets that judge one (early, clock-report, gating-slack, path-classes,
+# power-ratio, power-breakdown, check-current-density); make signoff, make release and make eco-trial run both.
+# A result that depends on the grade carries its level's name.
+GRADES := 103 133
+GRADE ?= 103
+grade_level_103 := enid_che
+grade_level_133 := enid_che_133
+grade_period_103 := 9.708
+grade_period_133 := 7.5
+grade_design_103 := design.json
+grade_design_133 := designs/enid_che_133.json
+grade_sdc_103 := constraints/func.sdc
+grade_sdc_133 := constraints/func_133.sdc
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is '$(GRADE)', not one of $(GRADES))
+endif
+LEVEL = $(grade_level_$(GRADE))
+GRADE_SDC = $(grade_sdc_$(GRADE))
+GRADE_DESIGN = $(grade_design_$(GRADE))
+GRADE_PERIOD_NS = $(grade_period_$(GRADE))
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 
 # Release 1.4 is an all-layer layout, built by the flow in FLOW_DIR. LAYOUT_DIR is the layout that the checks judge.
 # A metal-only patch starts from the finished layout in ECO_BASE and writes ECO_DIR. Release 1.3's layout, the
@@ -62,17 +88,19 @@ all: place
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage is redone on a change
 # of content and never on a date alone.
+# The new stamp is written under a name of its own (the shell's process number), so that makes which run side by
+# side never take each other's.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs changed: $@"; fi
 endef
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
 $(FLOW_DIR)/synth.inputs: FORCE
 	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON)"; exit 1; }
-	$(call content_stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(RTL_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_SETUP_MARGIN))
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(TOP) $(RTL_FILES) $(RTL_INCLUDES) $(RTL_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_SETUP_MARGIN))
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	rm -rf $(FLOW_DIR)/stages
 	$(call synthesize,$(FLOW_DIR))
@@ -93,10 +121,13 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.inputs
 	tools/run_record.sh $(FLOW_DIR) >> $(FLOW_DIR)/runs.txt
 	tail -8 $(FLOW_DIR)/runs.txt
 
-# constraints and taps of the placed design
+# constraints and taps of the placed design at one grade, or at each (early-grades)
+.PHONY: early-grades
 early: $(FLOW_DIR)/place.def
-	signoff run signoff/enid_che.toml --early $< --out $(FLOW_DIR)/early -D design_json=$(DESIGN_JSON) \
+	signoff run signoff/$(LEVEL).toml --early $< --out $(FLOW_DIR)/early_$(LEVEL) -D design_json=$(GRADE_DESIGN) \
 	  -D flow_dir=$(FLOW_DIR)
+early-grades: $(FLOW_DIR)/place.def
+	@status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory early GRADE=$$grade || status=1; done; exit $$status
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(FLOW_DIR)/place.def
@@ -184,8 +215,31 @@ equivalence-final-selftest: $(LAYOUT_DIR)/final.def
 	  { tail -5 $(LAYOUT_DIR)/equivalence_case.out; echo "equivalence-final-selftest: FAIL, no difference was found"; exit 1; }
 	@echo "equivalence-final-selftest: the changed netlist failed as it must"
 
+# design descriptions of the grades other than the specification's, written from design.json by
+# scripts/grade_design.py; check-designs fails when a committed one is not what design.json gives
+.PHONY: designs check-designs check-designs-selftest
+designs:
+	$(foreach grade,$(filter-out 103,$(GRADES)),python3 scripts/grade_design.py --period-ns $(grade_period_$(grade)) \
+	  --out $(grade_design_$(grade));)
+check-designs:
+	@status=0; $(foreach grade,$(filter-out 103,$(GRADES)),python3 scripts/grade_design.py --check \
+	  --period-ns $(grade_period_$(grade)) --out $(grade_design_$(grade)) || status=1;) exit $$status
+
+# the check must fail on a description that lacks one of design.json's RTL files
+check-designs-selftest:
+	@mkdir -p build/designs
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"].pop(1); \
+	  open(sys.argv[2], "w").write(json.dumps(d, indent=1) + "\n")' designs/enid_che_133.json build/designs/stale.json
+	@echo "check-designs-selftest: a description without $(word 2,$(RTL_FILES)), expected to fail"
+	@if python3 scripts/grade_design.py --check --period-ns 7.5 --out build/designs/stale.json \
+	  > build/designs/stale.log 2>&1; then cat build/designs/stale.log; echo "check-designs-selftest: FAIL, it passed"; exit 1; fi
+	@cat build/designs/stale.log
+	@grep -q '^grade_design: FAIL: build/designs/stale.json differs' build/designs/stale.log || \
+	  { echo "check-designs-selftest: FAIL, the check stopped without its message"; exit 1; }
+	@echo "check-designs-selftest: the stale description failed, as it must"
+
 # what CI runs
-ci-flow: place check-floorplan check-floorplan-test early equivalence
+ci-flow: place check-floorplan check-floorplan-test early-grades equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.inputs
@@ -294,7 +348,7 @@ eco-diff: $(ECO_BASE)/final.gds $(FLOW_DIR)/synth.v
 	$(call diff_cones,$(ECO_BASE)/synth.v,$(FLOW_DIR)/synth.v,build/eco_diff)
 
 # trial of the patch stage on a patch that changes no function: a spare buffer put into one net of the base,
-# judged by the patch's sign-off configuration, with its frozen check against the base layout, in a scratch copy
+# judged by each grade's patch configuration, with its frozen check against the base layout, in a scratch copy
 # of this checkout
 ECO_TRIAL_DIR := build/eco_trial
 ECO_TRIAL_PATCH := tests/cases/eco_trial_buffer.patch
@@ -304,8 +358,11 @@ eco-trial: $(ECO_BASE)/final.gds
 	git archive HEAD | tar -x -C $(ECO_TRIAL_DIR)/scratch
 	ln -s $(abspath $(ECO_TRIAL_DIR)) $(ECO_TRIAL_DIR)/scratch/build
 	mkdir -p $(ECO_TRIAL_DIR)/base && cp $(ECO_BASE)/final.def $(ECO_TRIAL_DIR)/base/final.def
-	cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$(TOP)_eco.toml --only frozen,equiv,slack --out build/frozen -v \
-	  -D flow_dir=build/layout -D base_dir=build/base -D design_json=$(DESIGN_JSON)
+	@status=0; for level in $(foreach grade,$(GRADES),$(grade_level_$(grade))); do \
+	  echo "eco-trial: signoff/$${level}_eco.toml"; \
+	  ( cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$${level}_eco.toml --only frozen,equiv,slack \
+	    --out build/frozen_$$level -v -D flow_dir=build/layout -D base_dir=build/base ) || status=1; \
+	done; exit $$status
 	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base/final.def $(ECO_TRIAL_DIR)/layout/final.def
 
 # the patch stage must refuse a patch that leaves a spare input open
@@ -319,13 +376,14 @@ eco-patch-selftest: $(ECO_BASE)/final.gds
 	  { echo "FAIL: the patch stage stopped without naming the open input"; exit 1; }
 	@echo "ok: the patch stage refused the open input"
 
-# clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner
+# clock insertion, skew between the clocks and SRAM lead on the final layout, at the slow corner, with each bank's
+# read slack at the grade's clock
 CLOCK_INSERTION_LIMIT ?= 2.65
 clock-report: $(LAYOUT_DIR)/final.def
-	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final_slow.spef \
-	  $(call layout_step,scripts/clock_report.tcl,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/clock_report)
-	@cat $(LAYOUT_DIR)/clock_report.txt
-	@grep -E '^clock_report:' $(LAYOUT_DIR)/clock_report.log
+	GRADE_SDC=$(GRADE_SDC) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_REPORT_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+	  $(call layout_step,scripts/clock_report.tcl,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/clock_report_$(LEVEL))
+	@cat $(LAYOUT_DIR)/clock_report_$(LEVEL).txt
+	@grep -E '^clock_report:' $(LAYOUT_DIR)/clock_report_$(LEVEL).log
 
 # the report must fail on a limit that the trees miss, on a limit that is no time and without parasitics
 clock-report-test: $(LAYOUT_DIR)/final.def
@@ -342,14 +400,14 @@ clock-report-test: $(LAYOUT_DIR)/final.def
 	  echo "ok: the report failed"; \
 	done
 
-# worst setup path of each class of paths at one stage of the layout (place, cts, route, eco or final), timed on
-# estimated wires before routing and on the stage's extracted parasitics after it
+# worst setup path of each class of paths at one stage of the layout (place, cts, route, eco or final) and the
+# grade's clock, timed on estimated wires before routing and on the stage's extracted parasitics after it
 PATH_STAGE ?= final
 .PHONY: path-classes
 path-classes: $(LAYOUT_DIR)/$(PATH_STAGE).def
-	PATH_CLASSES_SPEF=$(if $(filter place cts,$(PATH_STAGE)),,$(LAYOUT_DIR)/$(PATH_STAGE)) \
-	  $(call layout_step,scripts/path_classes.tcl,$(LAYOUT_DIR)/$(PATH_STAGE).odb,$(LAYOUT_DIR)/classes_$(PATH_STAGE))
-	@cat $(LAYOUT_DIR)/classes_$(PATH_STAGE).txt
+	GRADE_SDC=$(GRADE_SDC) PATH_CLASSES_SPEF=$(if $(filter place cts,$(PATH_STAGE)),,$(LAYOUT_DIR)/$(PATH_STAGE)) \
+	  $(call layout_step,scripts/path_classes.tcl,$(LAYOUT_DIR)/$(PATH_STAGE).odb,$(LAYOUT_DIR)/classes_$(PATH_STAGE)_$(LEVEL))
+	@cat $(LAYOUT_DIR)/classes_$(PATH_STAGE)_$(LEVEL).txt
 
 # layout picture for the README
 picture: doc/layout.png
@@ -359,48 +417,100 @@ doc/layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	  { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
-# the whole sign-off: build the layout, run the sign-off command and the project's own checks on it, and go on
-# past a failure so that every result is known. An own check that fails while signoff/pending lists its step
-# name is open rather than failed, as the sign-off command treats its own rows.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+# the whole sign-off: build the layout, then, side by side, each grade's part (the sign-off command with the grade's
+# configuration, and the own timing and power scripts whose results depend on the grade) and the part that holds
+# for both, and go on past a failure so that every result is known. An own check that fails while signoff/pending
+# lists its step name is open rather than failed, as the sign-off command treats its own rows. A step whose result
+# depends on the grade is named with it (power-ratio-133). Each part's output comes whole once it ends.
 SIGNOFF_FLAGS ?=
-signoff:
-	@failed=""; passed=""; open=""; \
-	step() { name=$$1; shift; echo "signoff: $$name"; \
-	  if "$$@"; then passed="$$passed $$name"; \
-	  elif grep -qE "^$$name[[:space:]]" signoff/pending 2>/dev/null; then open="$$open $$name"; \
-	    echo "signoff: $$name FAILED, open in signoff/pending"; \
-	  else failed="$$failed $$name"; echo "signoff: $$name FAILED"; fi; }; \
-	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
-	step sign-off signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) -D flow_dir=$(LAYOUT_DIR) \
-	  -D design_json=$(DESIGN_JSON); \
+SIGNOFF_JOBS ?= 5
+SIGNOFF_STEPS_DIR := build/signoff/steps
+SIGNOFF_PARTS := $(foreach grade,$(GRADES),grade-$(grade)) common
+
+# step NAME COMMAND...: runs the command and writes its verdict to steps file $(1)
+signoff_step = step() { name=$$1; shift; echo "signoff: $$name"; \
+  if "$$@"; then echo "passed $$name" >> $(1); \
+  elif grep -qE "^$$name[[:space:]]" signoff/pending 2>/dev/null; then echo "open $$name" >> $(1); \
+    echo "signoff: $$name FAILED, open in signoff/pending"; \
+  else echo "failed $$name" >> $(1); echo "signoff: $$name FAILED"; fi; }
+
+.PHONY: signoff-part-grade signoff-part-common $(foreach part,$(SIGNOFF_PARTS),signoff-part-$(part))
+$(foreach grade,$(GRADES),signoff-part-grade-$(grade)): signoff-part-grade-%:
+	@$(MAKE) --no-print-directory signoff-part-grade GRADE=$*
+
+# one grade's part; the tests of the breakdown and current-density scripts take the specification grade's results
+signoff-part-grade:
+	@mkdir -p $(SIGNOFF_STEPS_DIR); steps=$(SIGNOFF_STEPS_DIR)/grade-$(GRADE); rm -f $$steps; touch $$steps; \
+	$(call signoff_step,$$steps); \
+	echo "signoff: grade $(GRADE), level $(LEVEL), $(GRADE_SDC), $(GRADE_DESIGN)"; \
+	step sign-off-$(GRADE) sh -c 'signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  -D flow_dir=$(LAYOUT_DIR) > build/signoff/$(LEVEL).log 2>&1; status=$$?; cat build/signoff/$(LEVEL).log; exit $$status'; \
+	step clock-report-$(GRADE) $(MAKE) --no-print-directory clock-report; \
+	step gating-slack-$(GRADE) $(MAKE) --no-print-directory gating-slack; \
+	step path-classes-$(GRADE) $(MAKE) --no-print-directory path-classes; \
+	step power-ratio-$(GRADE) $(MAKE) --no-print-directory power-ratio; \
+	step power-breakdown-$(GRADE) $(MAKE) --no-print-directory power-breakdown; \
+	step current-density-$(GRADE) $(MAKE) --no-print-directory check-current-density; \
+	if [ "$(GRADE)" = "$(firstword $(GRADES))" ]; then \
+	  step power-breakdown-selftest $(MAKE) --no-print-directory power-breakdown-selftest; \
+	  step current-density-selftest $(MAKE) --no-print-directory check-current-density-selftest; \
+	fi; true
+
+# the part that holds at every grade
+signoff-part-common:
+	@mkdir -p $(SIGNOFF_STEPS_DIR); steps=$(SIGNOFF_STEPS_DIR)/common; rm -f $$steps; touch $$steps; \
+	$(call signoff_step,$$steps); \
 	step equivalence-final $(MAKE) --no-print-directory equivalence-final equivalence-final-selftest; \
 	step xcheck $(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_DIR)/final.v; \
 	step scan-shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v; \
-	step clock-report $(MAKE) --no-print-directory clock-report; \
-	step gating-slack $(MAKE) --no-print-directory gating-slack SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan-placed; \
 	step check-spares $(MAKE) --no-print-directory check-spares check-spares-selftest; \
 	step check-tm2 $(MAKE) --no-print-directory check-tm2; \
-	step power-ratio $(MAKE) --no-print-directory power-ratio; \
-	step power-breakdown $(MAKE) --no-print-directory power-breakdown; \
-	step power-breakdown-selftest $(MAKE) --no-print-directory power-breakdown-selftest; \
-	step current-density $(MAKE) --no-print-directory check-current-density SIGNOFF_OUT=$(SIGNOFF_OUT); \
-	step current-density-selftest $(MAKE) --no-print-directory check-current-density-selftest SIGNOFF_OUT=$(SIGNOFF_OUT); \
 	step views $(MAKE) --no-print-directory views; \
 	step views-selftest $(MAKE) --no-print-directory check-views-selftest check-views-layout-selftest; \
-	echo "signoff: passed:$${passed:- none}"; \
-	echo "signoff: open:$${open:- none}"; \
-	echo "signoff: failed:$${failed:- none}"; \
-	test -z "$$failed"
+	true
+
+signoff:
+	@mkdir -p $(SIGNOFF_STEPS_DIR); rm -f $(SIGNOFF_STEPS_DIR)/*; touch $(SIGNOFF_STEPS_DIR)/layout; \
+	$(call signoff_step,$(SIGNOFF_STEPS_DIR)/layout); \
+	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
+	if grep -q '^passed layout' $(SIGNOFF_STEPS_DIR)/layout; then \
+	  echo "signoff: $(SIGNOFF_PARTS) side by side, each part's output when it ends"; \
+	  $(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARTS)) --output-sync=target \
+	    $(foreach part,$(SIGNOFF_PARTS),signoff-part-$(part)); \
+	fi; \
+	cat $(SIGNOFF_STEPS_DIR)/* > $(SIGNOFF_STEPS_DIR)/all; \
+	for kind in passed open failed; do \
+	  echo "signoff: $$kind:$$(awk -v kind=$$kind '$$1 == kind { printf " %s", $$2 }' $(SIGNOFF_STEPS_DIR)/all)"; \
+	done; \
+	for level in $(foreach grade,$(GRADES),$(grade_level_$(grade))); do \
+	  echo "signoff: $$level: $$(tail -n 1 build/signoff/$$level.log 2>/dev/null || echo 'no verdict')"; \
+	done; \
+	count=$$(wc -l < $(SIGNOFF_STEPS_DIR)/all); \
+	test $$count -ge 1 && ! grep -q '^failed' $(SIGNOFF_STEPS_DIR)/all && grep -q '^passed layout' $(SIGNOFF_STEPS_DIR)/all
 
 # sign-off's power sources: the crossings of the block's top straps with the chip's grid
 power-sources: $(LAYOUT_DIR)/final.def
-	POWER_TOML=signoff/$(TOP).toml $(call layout_step,flow/power_sources.tcl,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/power_sources)
+	POWER_TOML=signoff/common/layout.toml $(call layout_step,flow/power_sources.tcl,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/power_sources)
 
-# release: the whole sign-off and the views from this checkout, then the sign-off command's release bars
-RELEASE_OUT ?= build/signoff/release
+# release: the whole sign-off from this checkout, then the sign-off command's release bars at each grade that has no
+# open row in signoff/pending; a grade with open rows stays at its sign-off verdict (SIGNOFF OPEN) and is not
+# released at its grade
+RELEASE_GRADES ?= 103
 release:
 	$(MAKE) --no-print-directory signoff
-	$(MAKE) --no-print-directory views
-	signoff run signoff/$(TOP).toml --release --out $(RELEASE_OUT) -D flow_dir=$(LAYOUT_DIR) -D design_json=$(DESIGN_JSON)
+	@status=0; for grade in $(RELEASE_GRADES); do \
+	  $(MAKE) --no-print-directory release-grade GRADE=$$grade || status=1; \
+	done; \
+	for grade in $(filter-out $(RELEASE_GRADES),$(GRADES)); do \
+	  $(MAKE) --no-print-directory release-open GRADE=$$grade; \
+	done; exit $$status
+
+.PHONY: release-grade release-open
+release-grade:
+	signoff run signoff/$(LEVEL).toml --release --out build/signoff/release_$(LEVEL) -j $(SIGNOFF_JOBS) -D flow_dir=$(LAYOUT_DIR)
+
+release-open:
+	@echo "release: $(LEVEL) is not released at its grade; its sign-off: $$(tail -n 1 build/signoff/$(LEVEL).log)"
+	@echo "release: $(LEVEL) rows open in signoff/pending:"
+	@grep -E '^($(LEVEL):|[a-z-]+-$(GRADE)[[:space:]])' signoff/pending | cut -c1-100

@@ -28,13 +28,13 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 7.5,
-   "target_ns": 7.5
+   "period_ns": 9.708,
+   "target_ns": 9.708
   },
   {
    "port": "axi_clk",
-   "period_ns": 15.0,
-   "target_ns": 15.0
+   "period_ns": 19.416,
+   "target_ns": 19.416
   }
  ],
  "reset": {
@@ -61,17 +61,17 @@
   ],
   "seconds": 23,
   "plusargs": [
-   "+test=workload +period_ns=7.5",
-   "+test=full48 +period_ns=7.5",
-   "+test=idle +period_ns=7.5",
-   "+test=model +period_ns=7.5",
-   "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11 +period_ns=7.5",
-   "+test=axi_reset +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +period_ns=7.5",
-   "+test=both_resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13 +period_ns=7.5",
-   "+test=streams +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=7.5",
-   "+test=filters +seed=31 +period_ns=7.5",
-   "+test=coef +seed=41 +period_ns=7.5",
-   "+test=live +seed=51 +period_ns=7.5"
+   "+test=workload +period_ns=9.708",
+   "+test=full48 +period_ns=9.708",
+   "+test=idle +period_ns=9.708",
+   "+test=model +period_ns=9.708",
+   "+test=core_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11 +period_ns=9.708",
+   "+test=axi_reset +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +period_ns=9.708",
+   "+test=both_resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13 +period_ns=9.708",
+   "+test=streams +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +period_ns=9.708",
+   "+test=filters +seed=31 +period_ns=9.708",
+   "+test=coef +seed=41 +period_ns=9.708",
+   "+test=live +seed=51 +period_ns=9.708"
   ],
   "timescale": "1ns/1ps"
  },
@@ -85,7 +85,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/func.sdc"
+   "constraints/func_133.sdc"
   ]
  },
  "goal": {

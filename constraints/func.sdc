@@ -1,8 +1,10 @@
-# Enid-CHE functional mode
+# Enid-CHE functional mode, 103 MHz grade of the specification (level enid_che)
+# The layout is built once, with the 133.33 MHz grade's constraints, and signed off at both grades; these differ
+# from those only in the clock periods and the reset inputs' bound. The port budgets are in ns at both grades.
 
 # clocks
-create_clock -name clk -period 7.5 [get_ports clk]
-create_clock -name axi_clk -period 15.0 [get_ports axi_clk]
+create_clock -name clk -period 9.708 [get_ports clk]
+create_clock -name axi_clk -period 19.416 [get_ports axi_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -70,10 +72,10 @@ set axi_reset_stage [get_pins -hierarchical u_axi_reset_sync*stage1*/D]
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$axi 0.0 [get_ports axi_rst_n]
 # The asynchronous core reset must reach its synchronizer within one core period, whatever the tree's latency.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
+set_max_delay 9.7 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
 # Hold has no meaning for an asynchronous input, which the synchronizer samples at any time.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
 # The asynchronous AXI reset must reach its synchronizer within one core period, whatever the tree's latency.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_reset_stage
+set_max_delay 9.7 -ignore_clock_latency -from [get_ports axi_rst_n] -to $axi_reset_stage
 # Hold has no meaning for an asynchronous input, which the synchronizer samples at any time.
 set_false_path -hold -from [get_ports axi_rst_n] -to $axi_reset_stage

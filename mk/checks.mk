@@ -103,15 +103,15 @@ check-tm2-selftest:
 	@$(call tm2_expect_line,topmetal2_spacing,TM2.bR violations: 2)
 	@echo "check-tm2-selftest: passed"
 
-# setup slack of every clock gate's enable at the slow corner, with sign-off's parasitics
+# setup slack of every clock gate's enable at the slow corner and the grade's clock, with sign-off's parasitics
 GATING_CORNER_LIB := slow_1p08V_125C
 GATING_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 .PHONY: gating-slack
 gating-slack:
 	@mkdir -p $(CHECKS_DIR)
 	GATING_LIBERTY="$(GATING_PLATFORM)/lib/sg13g2_stdcell_$(GATING_CORNER_LIB).lib $(foreach m,$(CHECKS_MACROS),$(GATING_PLATFORM)/lib/$(m)_$(GATING_CORNER_LIB).lib)" \
-	GATING_NETLIST=$(CHECKS_LAYOUT_DIR)/final.v GATING_TOP=enid_che GATING_SDC=constraints/func.sdc \
-	GATING_SPEF=$(or $(SIGNOFF_OUT),build/signoff/enid_che)/parasitics/$(GATING_CORNER_LIB).spef GATING_CELL=sg13g2_slgcp_1 \
-	  sta -exit -no_splash scripts/gating_slack.tcl > $(CHECKS_DIR)/gating_slack.log 2>&1 || \
-	  { grep -E 'gating_slack|Error' $(CHECKS_DIR)/gating_slack.log | tail -5; exit 1; }
-	@grep -E '^gating_slack: [0-9]+ gates' $(CHECKS_DIR)/gating_slack.log
+	GATING_NETLIST=$(CHECKS_LAYOUT_DIR)/final.v GATING_TOP=enid_che GATING_SDC=$(GRADE_SDC) \
+	GATING_SPEF=$(SIGNOFF_OUT)/parasitics/$(GATING_CORNER_LIB).spef GATING_CELL=sg13g2_slgcp_1 \
+	  sta -exit -no_splash scripts/gating_slack.tcl > $(CHECKS_DIR)/gating_slack_$(LEVEL).log 2>&1 || \
+	  { grep -E 'gating_slack|Error' $(CHECKS_DIR)/gating_slack_$(LEVEL).log | tail -5; exit 1; }
+	@grep -E '^gating_slack: [0-9]+ gates' $(CHECKS_DIR)/gating_slack_$(LEVEL).log

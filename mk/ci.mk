@@ -10,15 +10,17 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci-model:
 	python3 model/test_model.py
 
-# testbench and mutants by the sign-off command
+# testbench and mutants by the sign-off command, at the specification's grade
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function -j 6
 
-# four-state simulation and scan shift of the placed design, the coefficient store's unit test and proof
-ci-checks: xcheck scan-shift coef-store-test prove-coef-access
+# four-state simulation and scan shift of the placed design, the coefficient store's unit test and proof, and the
+# grades' design descriptions against design.json
+ci-checks: xcheck scan-shift coef-store-test prove-coef-access check-designs
 
 # the own checks on their bad inputs
-ci-selftests: check-tm2-selftest scan-shift-selftest xcheck-selftest coef-store-test-selftest prove-coef-access-selftest
+ci-selftests: check-tm2-selftest scan-shift-selftest xcheck-selftest coef-store-test-selftest prove-coef-access-selftest \
+  check-designs-selftest period-sdc-selftest
 
 # Each part runs to its end, the function checks beside the flow, and the last line counts them.
 ci:

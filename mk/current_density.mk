@@ -1,13 +1,12 @@
 # Enid-CHE supply current density
 
 FLOW_HOME ?= /opt/orfs/flow
-SIGNOFF_OUT ?= build/signoff/$(TOP)
-CURRENT_DIR := build/current
+CURRENT_DIR = build/current/$(LEVEL)
 CURRENT_FLOW_DIR := $(or $(LAYOUT_DIR),$(FLOW_DIR),build/flow)
 CURRENT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CURRENT_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# the final layout, the segment currents of the sign-off IR run and the limits of the technology LEF
+# the final layout, the segment currents of the grade's sign-off IR run and the limits of the technology LEF
 CURRENT_DENSITY_DEF ?= $(CURRENT_FLOW_DIR)/final.def
 CURRENT_DENSITY_VDD ?= $(SIGNOFF_OUT)/ir/VDD.current.csv
 CURRENT_DENSITY_VSS ?= $(SIGNOFF_OUT)/ir/VSS.current.csv
@@ -28,7 +27,7 @@ check-current-density:
 	$(call current_density,,,,$(CURRENT_DIR)/current_density.txt)
 
 # run case $(1) on VDD currents $(2), VSS currents $(3) and LEF $(4); it must fail and report $(5)
-CURRENT_CASES := $(CURRENT_DIR)/cases
+CURRENT_CASES = $(CURRENT_DIR)/cases
 current_expect_failure = echo "check-current-density-selftest: $(1), expected to fail"; \
   if $(call current_density,$(2),$(3),$(4),$(CURRENT_CASES)/$(1).txt) > $(CURRENT_CASES)/$(1).log 2>&1; then \
     cat $(CURRENT_CASES)/$(1).log; echo "check-current-density-selftest: FAIL, $(1) passed"; exit 1; fi; \

@@ -2,12 +2,13 @@
 
 # full48 at the slow corner, where the requirements take the power targets, and the workload run at the typical
 # corner, where sign-off reports its power. BREAKDOWN_RUNS=idle:slow splits the idle run's power.
-BREAKDOWN_DIR ?= build/power/breakdown
+BREAKDOWN_DIR ?= build/power/$(LEVEL)/breakdown
 BREAKDOWN_RUNS ?= full48:slow workload:typ
 BREAKDOWN_NETLIST ?= $(POWER_FLOW_DIR)/final.v
 
-# Sign-off's parasitics of a corner when they are newer than the netlist, else the flow's own of the final layout.
-breakdown_signoff_spef = $(firstword $(wildcard build/signoff/$(TOP)/parasitics/$(power_library_$(1)).spef))
+# Sign-off's parasitics of a corner at the grade when they are newer than the netlist, else the flow's own of the
+# final layout.
+breakdown_signoff_spef = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/$(power_library_$(1)).spef))
 breakdown_newer = $(if $(1),$(shell test '$(1)' -nt '$(BREAKDOWN_NETLIST)' && echo '$(1)'))
 BREAKDOWN_SPEF_slow ?= $(or $(call breakdown_newer,$(call breakdown_signoff_spef,slow)),$(POWER_FLOW_DIR)/final_slow.spef)
 BREAKDOWN_SPEF_typ ?= $(or $(call breakdown_newer,$(call breakdown_signoff_spef,typ)),$(POWER_FLOW_DIR)/final.spef)
@@ -16,10 +17,11 @@ breakdown_corner_options = --liberty $(1):$(POWER_PLATFORM)/lib/sg13g2_stdcell_$
   $(foreach m,$(POWER_MACROS),--liberty $(1):$(POWER_PLATFORM)/lib/$(m)_$(power_library_$(1)).lib) \
   --spef $(1):$(BREAKDOWN_SPEF_$(1))
 
-# BREAKDOWN_PERIOD_NS runs at another core clock, as POWER_PERIOD_NS does for the power ratio.
+# The grade's bench runs and constraints; BREAKDOWN_PERIOD_NS runs at another core clock, as POWER_PERIOD_NS does
+# for the power ratio.
 BREAKDOWN_PERIOD_NS ?=
-BREAKDOWN_SDC = $(if $(BREAKDOWN_PERIOD_NS),$(POWER_DIR)/func_$(BREAKDOWN_PERIOD_NS).sdc,constraints/func.sdc)
-BREAKDOWN_OPTIONS = --jobs 8 --sdc $(BREAKDOWN_SDC) $(if $(BREAKDOWN_PERIOD_NS),--period-ns $(BREAKDOWN_PERIOD_NS)) \
+BREAKDOWN_SDC = $(if $(BREAKDOWN_PERIOD_NS),$(POWER_DIR)/func_$(BREAKDOWN_PERIOD_NS).sdc,$(GRADE_SDC))
+BREAKDOWN_OPTIONS = --jobs 8 --design $(GRADE_DESIGN) --sdc $(BREAKDOWN_SDC) $(if $(BREAKDOWN_PERIOD_NS),--period-ns $(BREAKDOWN_PERIOD_NS)) \
   $(foreach run,$(BREAKDOWN_RUNS),--run $(run)) \
   $(foreach corner,$(sort $(foreach run,$(BREAKDOWN_RUNS),$(lastword $(subst :, ,$(run))))),$(call breakdown_corner_options,$(corner))) \
   --lef $(POWER_PLATFORM)/lef/sg13g2_tech.lef --lef $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \

@@ -20,12 +20,17 @@ views: $(VIEW_LIBERTY)
 	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(LAYOUT_DIR)/final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef
 	cp $(LAYOUT_DIR)/final_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
+	$(foreach grade,$(GRADES),cp $(grade_sdc_$(grade)) $(VIEWS_DIR)/$(grade_level_$(grade))_func.sdc;)
 	cp constraints/shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 	@ls -l $(VIEWS_DIR)
 	@$(MAKE) --no-print-directory check-views
 
-# constraints of the timing views: the functional mode without its port drivers
+# The functional constraints of each grade are views of their own (LEVEL_func.sdc); the layout, the timing views
+# and the rest are the same for both grades.
+VIEW_SDCS = $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(grade_level_$(grade))_func.sdc) $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+# constraints of the timing views: the layout's functional mode without its port drivers; a model's arcs do not
+# depend on the clock periods, so one model serves both grades
 $(VIEWS_DIR)/timing_model.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	@grep -q '^set_driving_cell' $< || { echo "views: $< has no set_driving_cell line to leave out"; exit 1; }
@@ -61,8 +66,8 @@ views_liberty_slow := $(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)
 views_liberty_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-# run step $(1) of the check at corner $(2) in mode $(3) into folder $(4), with more settings $(5); it passes on
-# exit status 0 and a last line PASS
+# run step $(1) of the check at corner $(2) in mode $(3) into folder $(4), with more settings $(5) (a grade's
+# VIEWS_SDC among them); it passes on exit status 0 and a last line PASS
 views_timing = mkdir -p $(4); \
   VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_MODE=$(3) VIEWS_WORK=$(4) VIEWS_LIBERTY="$(views_liberty_$(2))" \
   VIEWS_DRIVER_LIBERTY=$(firstword $(views_liberty_$(2))) VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_$(view_library_$(2)).lib \
@@ -72,28 +77,32 @@ views_timing = mkdir -p $(4); \
   status=$$?; cat $(4)/$(1)_$(3)_$(2).log; \
   test $$status -eq 0 && test "$$(tail -n 1 $(4)/$(1)_$(3)_$(2).log)" = "check_views_timing: PASS"
 
-# the netlist with each corner's parasitics and each mode's constraints, then each corner's model
-views_timing_runs := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,func shift,netlist:$(corner):$(mode)) model:$(corner):func)
+# at each grade, the netlist with each corner's parasitics and the grade's functional constraints, then each
+# corner's model against it; the shift mode once, since its constraints serve both grades
+views_timing_runs := $(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),\
+  netlist:$(corner):func:$(grade_level_$(grade)) model:$(corner):func:$(grade_level_$(grade)))) \
+  $(foreach corner,$(VIEW_CORNERS),netlist:$(corner):shift:$(TOP))
 
 check-views-timing:
-	@for file in $(VIEW_LIBERTY) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
+	@for file in $(VIEW_LIBERTY) $(VIEWS_DIR)/$(TOP).v $(VIEW_SDCS) \
 	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef); do \
 	  test -s $$file || { echo "check-views-timing: FAIL, $$file is missing, make views first"; exit 1; }; \
 	done
-	@rm -rf $(VIEWS_CHECK_DIR)/timing
+	@rm -rf $(VIEWS_CHECK_DIR)/timing_*
 	@failed=""; \
 	$(foreach run,$(views_timing_runs),$(call views_timing_run,$(subst :, ,$(run)))) \
 	if [ -n "$$failed" ]; then echo "check-views-timing: FAIL in$$failed"; exit 1; fi; \
 	echo "check-views-timing: passed"
 
-views_timing_run = echo "check-views-timing: $(word 1,$(1)), $(word 3,$(1)) mode, $(word 2,$(1)) corner"; \
-  ( $(call views_timing,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(VIEWS_CHECK_DIR)/timing) ) || \
-  failed="$$failed $(word 1,$(1))-$(word 3,$(1))-$(word 2,$(1))";
+views_timing_run = echo "check-views-timing: $(word 1,$(1)), $(word 3,$(1)) mode, $(word 2,$(1)) corner, $(word 4,$(1))"; \
+  ( $(call views_timing,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(VIEWS_CHECK_DIR)/timing_$(word 4,$(1)),\
+    VIEWS_SDC=$(VIEWS_DIR)/$(word 4,$(1))_$(word 3,$(1)).sdc) ) || \
+  failed="$$failed $(word 1,$(1))-$(word 3,$(1))-$(word 2,$(1))-$(word 4,$(1))";
 
-# The selftest's model cases take the ports and wrapper of the last check.
+# The selftest's model cases take the ports and wrapper of the last check at the specification's grade.
 VIEWS_SELFTEST_DIR := $(VIEWS_CHECK_DIR)/selftest
 views_damage = tclsh tests/cases/views_damage.tcl
-views_case_inputs = $(foreach file,block_$(1).ports wrapper.v wrapper_$(1).sdc,$(VIEWS_CHECK_DIR)/timing/$(file))
+views_case_inputs = $(foreach file,block_$(1).ports wrapper.v wrapper_$(1).sdc,$(VIEWS_CHECK_DIR)/timing_$(TOP)/$(file))
 
 # run case $(1) as step $(2) at corner $(3) in mode $(4) with settings $(5); it must fail and report $(6)
 views_expect_failure = echo "check-views-selftest: $(1), expected to fail"; \

@@ -1,5 +1,10 @@
 # Enid-CHE clock report
 
+# a speed grade's functional constraints where GRADE_SDC names them, else the layout's own
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+  set ::env(SDC_FILE) $::env(GRADE_SDC)
+}
+puts "[file rootname [file tail [info script]]]: constraints $::env(SDC_FILE)"
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clock_tree.tcl

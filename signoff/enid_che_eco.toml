@@ -1,12 +1,2 @@
-# A metal-only patch of the released layout keeps the base layers, ports, pins and outline of the layout in
-# base_dir, and each layer named here unchanged. files.synth is the synthesized RTL that the patch implements.
-include = "signoff/enid_che.toml"
-
-[vars]
-base_dir = "build/flow"
-
-[frozen]
-start = "$base_dir/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "a metal-only patch changes function on the spare cells of the released layout by wiring alone"
+# A metal-only patch of the released layout, signed off at the specification's 103 MHz grade.
+include = ["signoff/enid_che.toml", "signoff/common/patch.toml"]
