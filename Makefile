@@ -497,6 +497,7 @@ power-sources: $(LAYOUT_DIR)/final.def
 # open row in signoff/pending; a grade with open rows stays at its sign-off verdict (SIGNOFF OPEN) and is not
 # released at its grade
 RELEASE_GRADES ?= 103
+RELEASE_JOBS ?= 12
 release:
 	$(MAKE) --no-print-directory signoff
 	@status=0; for grade in $(RELEASE_GRADES); do \
@@ -508,7 +509,7 @@ release:
 
 .PHONY: release-grade release-open
 release-grade:
-	signoff run signoff/$(LEVEL).toml --release --out build/signoff/release_$(LEVEL) -j $(SIGNOFF_JOBS) -D flow_dir=$(LAYOUT_DIR)
+	signoff run signoff/$(LEVEL).toml --release --out build/signoff/release_$(LEVEL) -j $(RELEASE_JOBS) -D flow_dir=$(LAYOUT_DIR)
 
 release-open:
 	@echo "release: $(LEVEL) is not released at its grade; its sign-off: $$(tail -n 1 build/signoff/$(LEVEL).log)"
