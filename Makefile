@@ -361,7 +361,7 @@ eco-trial: $(ECO_BASE)/final.gds
 	@status=0; for level in $(foreach grade,$(GRADES),$(grade_level_$(grade))); do \
 	  echo "eco-trial: signoff/$${level}_eco.toml"; \
 	  ( cd $(ECO_TRIAL_DIR)/scratch && signoff run signoff/$${level}_eco.toml --only frozen,equiv,slack \
-	    --out build/frozen_$$level -v -D flow_dir=build/layout -D base_dir=build/base ) || status=1; \
+	    --out build/frozen_$$level -v -j $(SIGNOFF_JOBS) -D flow_dir=build/layout -D base_dir=build/base ) || status=1; \
 	done; exit $$status
 	python3 scripts/mask_diff.py $(ECO_TRIAL_DIR)/base/final.def $(ECO_TRIAL_DIR)/layout/final.def
 
