@@ -476,7 +476,7 @@ signoff:
 	step layout $(MAKE) --no-print-directory $(LAYOUT_DIR)/final.gds; \
 	if grep -q '^passed layout' $(SIGNOFF_STEPS_DIR)/layout; then \
 	  echo "signoff: $(SIGNOFF_PARTS) side by side, each part's output when it ends"; \
-	  $(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARTS)) --output-sync=target \
+	  $(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARTS)) --output-sync=recurse \
 	    $(foreach part,$(SIGNOFF_PARTS),signoff-part-$(part)); \
 	fi; \
 	cat $(SIGNOFF_STEPS_DIR)/* > $(SIGNOFF_STEPS_DIR)/all; \
