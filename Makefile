@@ -481,7 +481,8 @@ signoff:
 	fi; \
 	cat $(SIGNOFF_STEPS_DIR)/* > $(SIGNOFF_STEPS_DIR)/all; \
 	for kind in passed open failed; do \
-	  echo "signoff: $$kind:$$(awk -v kind=$$kind '$$1 == kind { printf " %s", $$2 }' $(SIGNOFF_STEPS_DIR)/all)"; \
+	  list=$$(awk -v kind=$$kind '$$1 == kind { printf " %s", $$2 }' $(SIGNOFF_STEPS_DIR)/all); \
+	  echo "signoff: $$kind:$${list:- none}"; \
 	done; \
 	for level in $(foreach grade,$(GRADES),$(grade_level_$(grade))); do \
 	  echo "signoff: $$level: $$(tail -n 1 build/signoff/$$level.log 2>/dev/null || echo 'no verdict')"; \
