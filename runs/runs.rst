@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, newest last. Times are UTC on 2026-12-25 unless a row gives the
-26th. Slack is at the slow
+26th or the 27th. Slack is at the slow
 corner and hold at the fast corner; a dash means the stage does not give the figure. Placement
 runs have ideal clocks. Overflow is the global route's, in tracks. Area is the standard-cell area.
 The hold of a layout row is the flow's, which adds an uncertainty at the SRAM pins, so sign-off's
@@ -994,3 +994,91 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed
+   * - 23:35 to 23:42 (26th)
+     - ``rebuild-141``: ``make finish THREADS=8`` with the SDC renamed and the synthesis stamp on the RTL file list
+     - working copy of 24606f9
+     - GDS
+     - 0.022
+     - 0.000
+     - 0.088
+     - 6
+     - 0
+     - 1,044,096
+     - Two speed grades on one layout; GDS equal to release 1.4's (f6bd194d...)
+   * - 23:34 to 00:10 (26th)
+     - ``record-103``: ``signoff run signoff/enid_che.toml --record`` on release 1.4's layout
+     - 24606f9
+     - sign-off
+     - +2.259
+     - -
+     - +0.092
+     - -
+     - 0
+     - 1,044,096
+     - Two speed grades on one layout; SIGNOFF PASS, 29 passed
+   * - 23:34 to 00:12 (26th)
+     - ``record-133``: ``signoff run signoff/enid_che_133.toml --record`` on the same layout
+     - 24606f9
+     - sign-off
+     - +0.051
+     - -
+     - +0.092
+     - -
+     - 0
+     - 1,044,096
+     - Two speed grades on one layout; SIGNOFF OPEN on the power goal, 28 passed
+   * - 00:19 to 00:29 (27th)
+     - ``make eco-trial``, both grades' patch configurations
+     - working copy of aad2250
+     - patch, sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Two speed grades on one layout; frozen, equiv and slack passed at both grades
+   * - 00:19 to 02:09 (27th)
+     - ``make release``, clean clone, empty ``build/``
+     - 12b549d
+     - release
+     - +2.259 (103 MHz), +0.051 (133.33 MHz)
+     - -
+     - +0.092
+     - 6
+     - 0
+     - 1,044,096
+     - Enid-CHE 1.4.1 release notes; 103 MHz SIGNOFF PASS, 133.33 MHz SIGNOFF OPEN on power; GDS equal to release 1.4's
+   * - 01:18 (27th)
+     - ``classes-131``: ``make path-classes GRADE=103`` on a copy of release 1.3.1's layout
+     - 12b549d scripts, 0f6bb3d layout
+     - report
+     - +1.796
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Two speed grades on one layout; ``est_ready`` +2.576 ns on the flow's parasitics
+   * - 02:09 to 03:58 (27th)
+     - ``make release``, clean clone, empty ``build/``: the release run of 1.4.1
+     - 080c7aa
+     - release
+     - +2.259 (103 MHz), +0.051 (133.33 MHz)
+     - -
+     - +0.092
+     - 6
+     - 0
+     - 1,044,096
+     - Enid-CHE 1.4.1 release notes; the same verdicts, figures and GDS as the run on 12b549d
+   * - 02:09 to 02:19 (27th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - 080c7aa
+     - placement, early sign-off at both grades
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed; early sign-off at both grades

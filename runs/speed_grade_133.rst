@@ -455,7 +455,8 @@ Release 1.3.1: its release run (commit 0f6bb3d, 103 MHz). Release 1.4: its relea
 Run ``103-14`` (``make power-ratio POWER_PERIOD_NS=9.708`` on the netlist and sign-off slow parasitics
 of the release run's power ratio, 22:11 to 22:23 UTC) ran the testbench and the power analysis of the
 1.4 layout at 9.708 ns. At 103 MHz release 1.4 draws 21% more than release 1.3.1 at full load and 23%
-more in idle. No breakdown and no timing run were made at 9.708 ns.
+more in idle. No breakdown and no timing run were made at 9.708 ns for release 1.4; release 1.4.1 signs
+off the same layout at 103 MHz (record "Two speed grades on one layout").
 
 What failed or went unchecked
 -----------------------------
