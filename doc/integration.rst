@@ -4,42 +4,54 @@ Enid-CHE integration notes
 Enid-CHE is delivered as one flat hard macro, ``enid_che``, for IHP SG13G2. These notes give what
 you need to place it in the receiver chip: its views, pins, clocks, resets, supplies, power and test
 access. The behaviour at the ports is in the Enid-CHE interface document. Figures come from the
-release run named in the Enid-CHE 1.4 release notes (commit 2e506d9) unless a sentence names another
-run. Release 1.4 is the 133 MHz grade, ``clk`` at 7.5 ns and ``axi_clk`` at 15.0 ns, and it is not
-signed off at the grade: its sign-off power and idle power stand in signoff/pending. Release 1.3.1
-(commit 0f6bb3d) stays the signed-off 103 MHz release, and its notes give its figures.
+release run named in the Enid-CHE 1.4.1 release notes (``make release`` on commit 080c7aa) unless a
+sentence names another run. Release 1.4.1 is release 1.4's layout signed off at two speed grades:
+the specification's 103 MHz (``clk`` 9.708 ns, ``axi_clk`` 19.416 ns), where it is signed off, and
+133.33 MHz (7.5 ns and 15.0 ns), where its sign-off power and idle power stand open in
+signoff/pending.
 
 Choosing a release
 ------------------
 
-For a chip at 103 MHz, take release 1.3.1. It is signed off there (``SIGNOFF PASS`` at the release
-bars), and at that clock release 1.4 draws more power and gives every estimate one cycle later.
-Release 1.4 is the only layout for 133.33 MHz. It meets every timing, layout and test target of the
-grade, but its sign-off power and idle power are over the grade's bars, so your power budget must
-take the figures below rather than the bars.
+For a chip at 103 MHz, take release 1.4.1: it is signed off there (``SIGNOFF PASS`` at the release
+bars) and replaces release 1.3.1. Against 1.3.1 it keeps every timing margin or more, since the
+layout was closed at 7.5 ns, but it draws more power, since the same layout carries the faster
+grade's larger clock tree and the multiply's partial-product stage, and every estimate leaves one
+core cycle later. For 133.33 MHz release 1.4.1 is the only layout. It meets every timing, layout
+and test target of that grade, but its sign-off power and idle power are over the grade's bars, so
+your power budget must take the figures below rather than the bars. The GDS is the same for both
+grades; only the functional SDC differs.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.3.1 at 103 MHz
-     - 1.4 at 103 MHz
-     - 1.4 at 133.33 MHz
+     - 1.4.1 at 103 MHz
+     - 1.4.1 at 133.33 MHz
    * - sign-off verdict
      - ``SIGNOFF PASS`` (release run of 0f6bb3d)
-     - not timed or signed off at 9.708 ns
-     - not signed off: two power bars open
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF OPEN``: two power bars open
    * - setup and hold slack, sign-off
      - +1.795 ns, +0.107 ns
-     - not run
+     - +2.259 ns, +0.092 ns
      - +0.051 ns, +0.092 ns
+   * - ``est_ready`` setup slack, sign-off and the flow's parasitics
+     - not reported by its release run; +2.576 ns on the flow's (run ``classes-131``)
+     - +2.259 ns and +2.230 ns
+     - +0.051 ns and +0.022 ns
+   * - worst SRAM read, history and coefficient, the flow's parasitics
+     - +1.796 ns and +2.668 ns (run ``classes-131``)
+     - +2.477 ns and +2.612 ns
+     - +0.269 ns and +0.404 ns
    * - full48 and idle power, standard cells, slow corner
      - 11.16 mW and 0.897 mW
-     - 13.51 mW and 1.106 mW (run ``103-14``)
+     - 13.51 mW and 1.106 mW
      - 14.34 mW and 1.415 mW
    * - sign-off power, workload run, typical corner
      - 19.40 mW
-     - not run
+     - 22.59 mW
      - 29.23 mW
    * - estimate latency, first estimate of the workload run
      - 59 core cycles
@@ -47,28 +59,28 @@ take the figures below rather than the bars.
      - 60 core cycles
    * - estimate rate, workload run
      - 4.669 M/s
-     - not run (one estimate every 22 read cycles, as in 1.3.1)
+     - 4.669 M/s
      - 6.043 M/s
    * - insertion delay, ``clk`` and ``axi_clk``
      - 2.503 ns and 2.401 ns
-     - as at 133.33 MHz
+     - 2.618 ns and 2.537 ns
      - 2.618 ns and 2.537 ns
    * - free spare clusters
      - 80 of 81
      - 88 of 88
      - 88 of 88
 
-Run ``103-14`` ran the testbench and the power analysis of the 1.4 release layout at 9.708 ns (``make
-power-ratio POWER_PERIOD_NS=9.708``, 2026-12-26 22:11 to 22:23 UTC, record "Speed grade 133 MHz"). No
-timing run was made on 1.4 at 9.708 ns, and its views and SDC are at 7.5 ns. The 1.3.1 column is
-from the Enid-CHE 1.3.1 release notes.
+Run ``classes-131`` is ``make path-classes GRADE=103`` on a copy of release 1.3.1's layout (record
+"Two speed grades on one layout"); the rest of the 1.3.1 column is from the Enid-CHE 1.3.1 release
+notes. Release 1.3.1 stays available from commit 0f6bb3d.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into ``build/views/`` and then checks
 them (``make check-views``). Nothing built is committed, so you build the views from the release
-checkout.
+checkout. The layout, abstract, timing models, netlist and parasitics are the same at both speed
+grades; only the functional constraints differ, and the check runs with each grade's.
 
 .. list-table::
    :header-rows: 1
@@ -93,17 +105,20 @@ checkout.
      - ``enid_che_slow.spef``, ``enid_che_fast.spef``
      - the flow's extraction, capacitance scaled by 1.12 (slow) and 0.88 (fast)
    * - constraints
-     - ``enid_che_func.sdc``, ``enid_che_shift.sdc``
-     - the block's two modes
+     - ``enid_che_func.sdc`` (103 MHz), ``enid_che_133_func.sdc`` (133.33 MHz), ``enid_che_shift.sdc``
+     - the functional mode at each speed grade, with the same port budgets in ns, and the scan shift mode
 
-The timing models are written from constraints without the port driving cells, so your own
-drivers count once. The view check fails when the abstract's size differs from the die, when a pin
+The timing models are written from the layout's functional constraints (the 133.33 MHz grade's)
+without the port driving cells, so your own drivers count once. Their arcs do not depend on the
+clock periods, so one model serves both grades, and the view check compares it with the block's
+own timing at each. The view check fails when the abstract's size differs from the die, when a pin
 is missing, extra, of the wrong direction or on another edge than the table below gives, when a
 signal pin is off Metal2 to Metal4 or a supply pin off TopMetal1, when any shape is on TopMetal2,
 when a GDS pin label differs from the abstract's pins, when a model does not read or lacks an arc
 for a timed port, when a one-instance wrapper of a model gives port slacks more than 0.06 ns from
 the block's own timing, and when the netlist with either SPEF and either mode leaves a net
-unannotated or an endpoint unconstrained. The tolerance is derived in the run record "Hand-off
+unannotated or an endpoint unconstrained. The netlist and model steps run once with each grade's
+functional constraints, and the shift mode once. The tolerance is derived in the run record "Hand-off
 views".
 
 Pins
@@ -135,8 +150,9 @@ Clocks and port budgets
 -----------------------
 
 ``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the block's pins, since
-paths between the two clocks are timed as synchronous. The views and the SDC are at the grade's
-periods, 7.5 ns and 15.0 ns. The SRAM clock pins come earlier than the registers by design (the
+paths between the two clocks are timed as synchronous. Each grade's SDC gives its periods: 9.708 ns
+and 19.416 ns in ``enid_che_func.sdc``, 7.5 ns and 15.0 ns in ``enid_che_133_func.sdc``. The timing
+models serve both. The SRAM clock pins come earlier than the registers by design (the
 history banks 1.32 to 1.49 ns, the coefficient banks 0.52 to 0.59 ns), inside the block. Each clock's insertion delay is at most
 2.65 ns at the slow corner to every sink, SRAM clock pins included, and the two trees are balanced
 to each other:
@@ -181,15 +197,18 @@ leaves outside:
      -
      -
 
-The ready signals carry the same budget as their data. ``est_ready`` has the least margin of any
-path in the block: +0.051 ns at sign-off (slow corner, release run) and +0.022 ns on the flow's own
-parasitics (``make path-classes`` on the release layout). The budget leaves 2.8 ns inside the block
+The ready signals carry the same budget as their data, and the budgets are the same in ns at both
+grades. ``est_ready`` has the least margin of any path in the block at both grades. At 133.33 MHz it
+is +0.051 ns at sign-off (slow corner, release run) and +0.022 ns on the flow's own parasitics
+(``make path-classes GRADE=133`` in the release run); at 103 MHz the same path has +2.259 ns and
++2.230 ns, the period's 2.208 ns more. The budget leaves 2.8 ns inside the block
 for a path into a register, but ``est_ready`` goes into the output stage's port clock gate. Its latch
 needs the enable 0.22 ns before the gate's clock, and that clock arrives 0.89 ns before the register
 clock that the budget counts from, since the gate stands near the head of the tree. Of the 1.68 ns
 that remain, the hold-repair delay cell at the pin takes 0.53 ns and four gates 1.10 ns. Drive
 ``est_ready`` within its 4.4 ns and from a driver at least as strong as ``sg13g2_buf_2``. The view check holds the timing models to 0.06 ns of the block's own timing,
-which is more than this margin, so keep 0.06 ns in hand on this arc in the chip's timing.
+which is more than this margin at 133.33 MHz, so keep 0.06 ns in hand on this arc in the chip's
+timing there.
 
 Each input is taken as driven by
 ``sg13g2_buf_2`` and each clock by ``sg13g2_buf_8``. In shift mode every port has 10 ns each way
@@ -210,7 +229,8 @@ both edges. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``axi_rst_n`` f
 reset the block writes its whole history to zero, which takes 1,024 core cycles before
 ``cell_ready`` rises.
 
-Each reset input must reach its synchronizer within 7.5 ns (9.7 ns up to release 1.3.1). The Liberty models cannot carry that
+Each reset input must reach its synchronizer within 9.7 ns at 103 MHz and 7.5 ns at 133.33 MHz, as
+each grade's SDC bounds it. The Liberty models cannot carry that
 bound, since it ignores clock latency, and show an ordinary setup arc instead. Bound each reset
 from its source to the block's pin in the chip's own constraints.
 
@@ -222,7 +242,7 @@ vertical TopMetal1 straps, 2.2 um wide, a VDD and VSS pair every 75.6 um over th
 chip grid must feed them from horizontal TopMetal2 straps. The block's IR-drop figures assume a
 TopMetal2 strap of each net every 100 um, with every crossing of a TopMetal1 strap and a TopMetal2
 strap of the same net a feed point. On that grid the block's own static drop at the workload's
-power at 133.33 MHz is 0.31% on VDD and 0.21% on VSS, against 3%. The chip's drop from its
+power is 0.24% on VDD and 0.16% on VSS at 103 MHz, and 0.31% and 0.21% at 133.33 MHz, against 3%. The chip's drop from its
 pads to those crossings comes on top.
 
 Power
@@ -235,27 +255,29 @@ Power
      - value
      - run
    * - full load, 48 streams, standard cells
-     - 14.34 mW at 133.33 MHz (11.16 mW at 103 MHz at release 1.3.1, 11.01 mW at release 1.2, 16.38 mW
+     - 13.51 mW at 103 MHz and 14.34 mW at 133.33 MHz (11.16 mW at 103 MHz at release 1.3.1, 11.01 mW at release 1.2, 16.38 mW
        at release 1.1, 17.80 mW at release 1.0)
      - ``full48`` testbench run on the final netlist with parasitics, slow corner (``make
        power-breakdown``, and ``make power-ratio`` alike)
    * - idle, every stream disabled, AXI polling, standard cells
-     - 1.415 mW, 9.86% of full load, over the grade's 1.22 mW (0.90 mW at 103 MHz at release 1.3.1)
+     - 1.106 mW at 103 MHz, 8.19% of full load; 1.415 mW at 133.33 MHz, 9.86%, over that grade's
+       1.22 mW (0.90 mW at 103 MHz at release 1.3.1)
      - ``idle`` testbench run, the same way (``make power-ratio``)
    * - sign-off power, SRAMs included
-     - 29.23 mW at 133.33 MHz, over the grade's 26.4 mW (19.40 mW at 103 MHz at release 1.3.1, 19.44 mW
+     - 22.59 mW at 103 MHz; 29.23 mW at 133.33 MHz, over that grade's 26.4 mW (19.40 mW at 103 MHz at
+       release 1.3.1, 19.44 mW
        at release 1.3, 19.24 mW at release 1.2, 26.29 mW at release 1.1, 28.16 mW at release 1.0)
      - ``workload`` testbench run, sign-off power check at the typical corner
    * - supply current
-     - 24.4 mA on each of ``VDD`` and ``VSS``
+     - 18.8 mA at 103 MHz and 24.4 mA at 133.33 MHz on each of ``VDD`` and ``VSS``
      - the sign-off power at 1.2 V
 
 The current is an average over the workload run. The block's supply wires and vias carry it at
-0.55 of the PDK's DC current-density limits at most, on a cell's Metal1 supply pin, and the rails at
-0.33 (``make check-current-density``), so the
+0.43 (rails 0.25) of the PDK's DC current-density limits at most at 103 MHz and 0.55 (rails 0.33) at 133.33 MHz, on a cell's
+Metal1 supply pin (``make check-current-density``, each grade's IR run), so the
 chip grid needs no more than the TopMetal2 straps above to carry it. ``make power-breakdown`` gives
 the power of each unit and of each group of cells (clock network, registers, logic, repair buffers,
-SRAMs) for the full48 and workload runs.
+SRAMs) for the full48 and workload runs at each grade (``GRADE=103`` or ``GRADE=133``).
 
 Test
 ----
@@ -309,10 +331,11 @@ changed, which are the masks to order. Sign the result off with the patch's own 
 ``[frozen]`` table keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` of the
 layout in ``base_dir`` and whose ``layers`` names the layers that must stay unchanged, with
 ``files.synth`` the synthesized new RTL, so that the equivalence checks prove the patched netlist
-against it (``signoff run signoff/enid_che_eco.toml -D flow_dir=PATCHED -D base_dir=BASE``). ``make eco-diff`` lists the points at which
+against it (``signoff run signoff/enid_che_eco.toml -D flow_dir=PATCHED -D base_dir=BASE`` at
+103 MHz, and ``signoff/enid_che_133_eco.toml`` the same way at 133.33 MHz). ``make eco-diff`` lists the points at which
 the new RTL's netlist differs from the base's, which is where the patch must act. ``make eco-trial``
-runs the stage on a patch that changes no function and the frozen check on its result (record "Spare
-cells").
+runs the stage on a patch that changes no function and the frozen check on its result at both
+grades (records "Spare cells" and "Two speed grades on one layout").
 
 Release 1.3.1 was built this way on release 1.3's layout, and is built from its own commit (record
 "Metal-only ECO"). From release 1.4 ``ECO_BASE`` defaults to the flow's own finished layout, and every

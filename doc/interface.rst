@@ -18,7 +18,9 @@ coefficient access to its memory bank once instead of up to five times, with the
 same cycle as before and the estimate reads unchanged. Release 1.4 is the 133 MHz speed grade
 (``clk`` 7.5 ns, ``axi_clk`` 15.0 ns). Its multiply takes one more pipeline stage, so every estimate
 leaves the east port one core cycle later than before. Every other port's cycle behaviour, every
-AXI answer time and every estimate value stay as they were.
+AXI answer time and every estimate value stay as they were. Release 1.4.1 changes nothing at the
+ports: it signs off the 1.4 layout at the specification's 103 MHz (``clk`` 9.708 ns, ``axi_clk``
+19.416 ns) as well, where every cycle count of this document holds as at 133.33 MHz.
 
 Ports
 -----

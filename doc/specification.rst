@@ -7,9 +7,10 @@ of the gain-reference pilots of each stream, and computes for each cell a comple
 with a real 4 x 16 interpolation filter over that history. An echo-spread tracker picks each
 stream's filter class. The block is one flat hard macro on IHP SG13G2, named ``enid_che`` as RTL
 top module, sign-off level and layout, with 52,264 standard cells at ``N`` = 3 (planned at about
-32,000) and eight SRAM macros. From release 1.4 it runs at the 133 MHz speed grade, 133.33 MHz
-(7.5 ns) at the slow corner (1.08 V, 125 C), which serves the 103 MHz grade of earlier releases as
-well.
+32,000) and eight SRAM macros. Release 1.4 built it for the 133 MHz speed grade, 133.33 MHz (7.5 ns)
+at the slow corner (1.08 V, 125 C). From release 1.4.1 that one layout is signed off at two grades:
+the specification's 103 MHz (9.708 ns) as level ``enid_che``, and 133.33 MHz as level
+``enid_che_133`` (section Sign-off).
 
 What you see at the ports and in the registers is defined in the Enid-CHE interface document. This
 document gives the design behind it, its sizes and its margins.
@@ -1043,7 +1044,11 @@ How the targets were met
 ------------------------
 
 Figures are from the release run of release 1.4 (``make release`` from a clean checkout of commit
-2e506d9, 2026-12-26) unless a row names another run. Release 1.3.1's notes give the 103 MHz figures.
+2e506d9, 2026-12-26) unless a row names another run; release 1.4.1's release run (commit 080c7aa,
+2026-12-27) gave the same figures at 133.33 MHz. At the specification's 103 MHz the same layout has
+setup slack +2.259 ns, hold +0.092 ns, worst enable slack +2.321 ns, full48 13.51 mW, idle 1.106 mW
+(8.19%), sign-off power 22.59 mW, IR drop 0.24% and 4.669 M/s, and is signed off there (record "Two
+speed grades on one layout").
 
 .. list-table::
    :header-rows: 1
@@ -1113,16 +1118,51 @@ Figures are from the release run of release 1.4 (``make release`` from a clean c
 Sign-off
 --------
 
-``make signoff`` builds the layout with the flow, and runs ``signoff run signoff/enid_che.toml``
-and the project's own scripts on it: the equivalence proof of the final netlist against the RTL,
-four-state simulation of the RTL and final netlist, scan shift
-through every chain, the clock report (insertion delay to every sink, the two trees' offset, the SRAM
-clock leads and each bank's read slack), the gating slack report, the floorplan check on the placed
-design, the spare check, the TopMetal2 check, the idle power ratio with the grade's power bars, the
-power breakdown, the supply current density, and the views with their check. ``make release`` adds
-the sign-off command's release bars. Up to release 1.3.1 it built release 1.3's layout from its
-commit and signed off the patched layout instead. A metal-only patch of the 1.4 layout is signed off
-with its own configuration, ``signoff/enid_che_eco.toml``, which adds the ``[frozen]`` table.
+The one layout is built once, with the 133.33 MHz grade's functional constraints, and signed off at
+each speed grade that the block is sold at, each as a level of its own with its locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grade
+     - configuration
+     - design description and functional constraints
+   * - ``enid_che``
+     - the specification's 103 MHz: ``clk`` 9.708 ns, ``axi_clk`` 19.416 ns, resets within 9.7 ns,
+       estimate rate at least 4.1 M/s
+     - ``signoff/enid_che.toml``
+     - ``design.json``, ``constraints/func.sdc``; every bench run at ``+period_ns=9.708``
+   * - ``enid_che_133``
+     - 133.33 MHz: ``clk`` 7.5 ns, ``axi_clk`` 15.0 ns, resets within 7.5 ns, estimate rate at least
+       6.0 M/s, sign-off power goal 26.4 mW
+     - ``signoff/enid_che_133.toml``
+     - ``designs/enid_che_133.json``, ``constraints/func_133.sdc``; every bench run at
+       ``+period_ns=7.5``
+
+Both configurations include ``signoff/common/layout.toml``, which holds what follows the layout (its
+files, macros, crossings, scan insertion, decks and power sources). The grades' functional
+constraints differ only in the clock periods and the reset inputs' bound, so the port budgets are
+the same in ns. ``designs/enid_che_133.json`` is written from ``design.json`` by
+``scripts/grade_design.py`` (``make designs``), and ``make check-designs`` fails when the two differ
+in anything but the periods. Nothing that builds the layout reads the grade being signed off: the
+flow takes ``constraints/func_133.sdc`` and the RTL file list alone.
+
+``make signoff`` builds the layout, then runs side by side each grade's part and the part that
+holds for both. A grade's part runs ``signoff run signoff/LEVEL.toml`` and the project's scripts
+whose result depends on the clock, each named with the grade (``power-ratio-133``): the clock
+report (insertion delay to every sink, the two trees' offset, the SRAM clock leads and each bank's
+read slack), the gating slack report, the worst path of each class, the idle power ratio with the
+grade's power bars, the power breakdown and the supply current density from the grade's IR run. The
+common part runs the equivalence proof of the final netlist against the RTL, four-state simulation
+of the RTL and final netlist, scan shift through every chain, the floorplan check on the placed
+design, the spare check, the TopMetal2 check, and the views with their check at both grades. An
+own check that fails is open, not failed, where signoff/pending lists its step name. ``make
+release`` adds the sign-off command's release bars at each grade with no open row (103 MHz) and
+reports the other grade at its sign-off verdict with its open rows. Up to release 1.3.1 it built
+release 1.3's layout from its commit and signed off the patched layout instead. A metal-only patch
+of the layout is signed off at both grades with ``signoff/enid_che_eco.toml`` and
+``signoff/enid_che_133_eco.toml``, which add the ``[frozen]`` table of ``signoff/common/patch.toml``.
 
 The sign-off command's RTL check proves most of the synthesized netlist against the RTL and leaves
 the register next states of the multipliers (643 of 27,175 compare points at release 1.4) to random
