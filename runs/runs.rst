@@ -1082,3 +1082,14 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed; early sign-off at both grades
+   * - 04:01 to 04:10 (27th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - 9592764
+     - placement, early sign-off at both grades
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed, on the commit with the 1.4.1 documents
