@@ -13,14 +13,11 @@ signoff/pending.
 Choosing a release
 ------------------
 
-For a chip at 103 MHz, take release 1.4.1: it is signed off there (``SIGNOFF PASS`` at the release
-bars) and replaces release 1.3.1. Against 1.3.1 it keeps every timing margin or more, since the
-layout was closed at 7.5 ns, but it draws more power, since the same layout carries the faster
-grade's larger clock tree and the multiply's partial-product stage, and every estimate leaves one
-core cycle later. For 133.33 MHz release 1.4.1 is the only layout. It meets every timing, layout
-and test target of that grade, but its sign-off power and idle power are over the grade's bars, so
-your power budget must take the figures below rather than the bars. The GDS is the same for both
-grades; only the functional SDC differs.
+Two releases are signed off at 103 MHz: release 1.3.1 (commit 0f6bb3d) and release 1.4.1 (commit
+080c7aa), each ``SIGNOFF PASS`` at its release bars. Release 1.4.1 is also the only layout for
+133.33 MHz, where it is not signed off. The table gives each from its own release run: 1.3.1's
+(0f6bb3d, 14:28 to 15:42 UTC on 2026-12-26) and 1.4.1's (080c7aa, 02:09 to 03:58 UTC on
+2026-12-27), except where a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +27,17 @@ grades; only the functional SDC differs.
      - 1.4.1 at 103 MHz
      - 1.4.1 at 133.33 MHz
    * - sign-off verdict
-     - ``SIGNOFF PASS`` (release run of 0f6bb3d)
+     - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
      - ``SIGNOFF OPEN``: two power bars open
-   * - setup and hold slack, sign-off
-     - +1.795 ns, +0.107 ns
-     - +2.259 ns, +0.092 ns
-     - +0.051 ns, +0.092 ns
+   * - worst setup slack, sign-off, slow corner
+     - +1.795 ns
+     - +2.259 ns (``est_ready``)
+     - +0.051 ns (``est_ready``)
+   * - worst hold slack, sign-off, fast corner
+     - +0.107 ns
+     - +0.092 ns
+     - +0.092 ns
    * - ``est_ready`` setup slack, sign-off and the flow's parasitics
      - not reported by its release run; +2.576 ns on the flow's (run ``classes-131``)
      - +2.259 ns and +2.230 ns
@@ -45,6 +46,10 @@ grades; only the functional SDC differs.
      - +1.796 ns and +2.668 ns (run ``classes-131``)
      - +2.477 ns and +2.612 ns
      - +0.269 ns and +0.404 ns
+   * - clock gating checks, worst enable setup slack
+     - +2.344 ns, 266 gates
+     - +2.321 ns, 274 gates
+     - +0.113 ns, 274 gates
    * - full48 and idle power, standard cells, slow corner
      - 11.16 mW and 0.897 mW
      - 13.51 mW and 1.106 mW
@@ -53,6 +58,10 @@ grades; only the functional SDC differs.
      - 19.40 mW
      - 22.59 mW
      - 29.23 mW
+   * - the same by kind of cell: clock network, registers, logic, SRAMs
+     - 5.02, 7.95, 2.32 and 4.12 mW
+     - 6.83, 9.29, 2.34 and 4.12 mW
+     - not split in the release run
    * - estimate latency, first estimate of the workload run
      - 59 core cycles
      - 60 core cycles
@@ -65,14 +74,61 @@ grades; only the functional SDC differs.
      - 2.503 ns and 2.401 ns
      - 2.618 ns and 2.537 ns
      - 2.618 ns and 2.537 ns
+   * - static IR drop, worst rail
+     - 0.094%
+     - 0.24%
+     - 0.31%
+   * - supply current density, worst share of the PDK's limit
+     - 0.19
+     - 0.43
+     - 0.55
    * - free spare clusters
-     - 80 of 81
+     - 80 of 81 (its patch uses one)
      - 88 of 88
      - 88 of 88
+   * - built by
+     - commit 0f6bb3d: release 1.3's layout and a metal-only patch
+     - the flow from the RTL, as main builds it
+     - the same layout
 
-Run ``classes-131`` is ``make path-classes GRADE=103`` on a copy of release 1.3.1's layout (record
-"Two speed grades on one layout"); the rest of the 1.3.1 column is from the Enid-CHE 1.3.1 release
-notes. Release 1.3.1 stays available from commit 0f6bb3d.
+Run ``classes-131`` is ``make path-classes GRADE=103`` on a copy of release 1.3.1's layout (01:18
+UTC on 2026-12-27, record "Two speed grades on one layout"). The split of the sign-off power by kind
+of cell is the sign-off power check's own, read from each release run's report. The other 1.3.1
+figures are those of its release run as the Enid-CHE 1.3.1 and 1.4 release notes give them.
+
+At 103 MHz the two releases differ as follows:
+
+* **Power.** Release 1.3.1 draws 19.40 mW of sign-off power against 22.59 mW, about 14% less; 11.16
+  mW of full48 power against 13.51 mW, about 17% less; and 0.897 mW in idle against 1.106 mW, about
+  19% less. By the sign-off power check the difference is in the clock network (5.02 against 6.83 mW)
+  and the registers (7.95 against 9.29 mW); logic and SRAMs draw the same within 0.03 mW. The 1.4
+  layout has 8,437 flip-flops against 8,122 (spare flip-flops included), among them the 264 of the
+  multiply's partial-product stage, and its clock tree pads branches to build the SRAM clock leads as skew, which release 1.3.1's tree does
+  not (record "Speed grade 133 MHz", Power).
+* **Latency.** Release 1.3.1 gives each estimate one core cycle sooner, 59 cycles against 60 (9.7 ns
+  at 103 MHz). The estimate rate is the same.
+* **Timing margins.** All are positive in both. Release 1.4.1 has the larger worst setup slack
+  (+2.259 against +1.795 ns) and history read (+2.477 against +1.796 ns). Release 1.3.1 has the larger
+  hold slack (+0.107 against +0.092 ns), ``est_ready`` margin on the flow's parasitics (+2.576 against
+  +2.230 ns), coefficient read (+2.668 against +2.612 ns) and gating slack (+2.344 against +2.321 ns).
+* **Supply.** Release 1.3.1 has the lower IR drop (0.094% against 0.24%, bar 3%) and current density
+  (0.19 against 0.43 of the limit). No run analyses what of the difference comes from the power and
+  what from the layout.
+* **Spare cells and builds.** Release 1.4.1 holds 88 free spare clusters, release 1.3.1 80 of 81. The
+  flow of this repository builds release 1.4.1's layout from the RTL, and ``make eco-patch`` takes that layout as
+  its base by default; release 1.3.1 builds from its own commit, as a patch on release 1.3's layout.
+* **Speed grade.** Only release 1.4.1's layout runs at 133.33 MHz, and there it is not signed off: its
+  sign-off power (29.23 mW against 26.4 mW) and idle power (1.415 mW against 1.22 mW) are over the
+  grade's bars, so a power budget at that grade must take those figures rather than the bars. Every
+  other check of the grade passed in the release run (``SIGNOFF OPEN``, 29 passed, the goals open).
+
+So a chip that is sold only at 103 MHz and is short of power is better served by release 1.3.1: it
+saves about 3.2 mW of sign-off power and one core cycle of latency, and its smallest margin is hold
+at +0.107 ns. A chip that may need 133.33 MHz later, or that wants one layout for both grades, is
+better served by release 1.4.1: the same GDS serves both grades, its worst setup margin at 103 MHz is
+the larger, and it has more free spare cells for a metal-only fix; budget it at 22.59 mW at 103 MHz
+and at 29.23 mW at 133.33 MHz. The GDS of release 1.4.1 is the same for both grades; only the
+functional SDC differs.
 
 Views
 -----
@@ -149,13 +205,14 @@ TopMetal2. The die is 2,684.64 x 1,927.80 um, with the supply straps running nor
 Clocks and port budgets
 -----------------------
 
-``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the block's pins, since
-paths between the two clocks are timed as synchronous. Each grade's SDC gives its periods: 9.708 ns
-and 19.416 ns in ``enid_che_func.sdc``, 7.5 ns and 15.0 ns in ``enid_che_133_func.sdc``. The timing
-models serve both. The SRAM clock pins come earlier than the registers by design (the
-history banks 1.32 to 1.49 ns, the coefficient banks 0.52 to 0.59 ns), inside the block. Each clock's insertion delay is at most
-2.65 ns at the slow corner to every sink, SRAM clock pins included, and the two trees are balanced
-to each other:
+``axi_clk`` must be ``clk`` divided by two, with rising edges aligned at the block's pins, since paths
+between the two clocks are timed as synchronous. Each grade's SDC gives its periods: 9.708 ns and
+19.416 ns in ``enid_che_func.sdc``, 7.5 ns and 15.0 ns in ``enid_che_133_func.sdc``. The timing models
+serve both. The SRAM clock pins come earlier than the registers by design, inside the block: the
+history banks by 1.32 to 1.49 ns, the coefficient banks by 0.52 to 0.59 ns (``make clock-report`` in
+the release run). ``make clock-report`` holds each clock's insertion delay at the slow corner to every
+sink, SRAM clock pins included, to 2.65 ns, inside the requirements' 2.7 ns, and the two trees are
+balanced to each other. In the release run:
 
 .. list-table::
    :header-rows: 1
@@ -198,17 +255,20 @@ leaves outside:
      -
 
 The ready signals carry the same budget as their data, and the budgets are the same in ns at both
-grades. ``est_ready`` has the least margin of any path in the block at both grades. At 133.33 MHz it
-is +0.051 ns at sign-off (slow corner, release run) and +0.022 ns on the flow's own parasitics
-(``make path-classes GRADE=133`` in the release run); at 103 MHz the same path has +2.259 ns and
-+2.230 ns, the period's 2.208 ns more. The budget leaves 2.8 ns inside the block
-for a path into a register, but ``est_ready`` goes into the output stage's port clock gate. Its latch
-needs the enable 0.22 ns before the gate's clock, and that clock arrives 0.89 ns before the register
-clock that the budget counts from, since the gate stands near the head of the tree. Of the 1.68 ns
-that remain, the hold-repair delay cell at the pin takes 0.53 ns and four gates 1.10 ns. Drive
-``est_ready`` within its 4.4 ns and from a driver at least as strong as ``sg13g2_buf_2``. The view check holds the timing models to 0.06 ns of the block's own timing,
-which is more than this margin at 133.33 MHz, so keep 0.06 ns in hand on this arc in the chip's
-timing there.
+grades. ``est_ready`` into the output stage's port clock gate is the worst setup path of the block at
+both grades. At 133.33 MHz it has +0.051 ns at sign-off (slow corner, release run) and +0.022 ns on
+the flow's own parasitics (``make path-classes GRADE=133`` in the release run); at 103 MHz the same
+path has +2.259 ns and +2.230 ns, the period's 2.208 ns more. The path's parts below are read from
+the sign-off setup report of each grade at the slow corner in the release run. After the 4.4 ns
+budget and the 0.3 ns uncertainty, the period leaves 2.8 ns inside the block at 133.33 MHz and 5.008
+ns at 103 MHz, counted from the register clock that the budget counts from. The gate's latch needs
+the enable 0.22 ns before the gate's clock, and that clock arrives 0.89 ns before the register clock,
+since the gate stands near the head of the tree. Of the 1.68 ns (133.33 MHz) or 3.89 ns (103 MHz)
+that remain, the hold-repair delay cell at the pin takes 0.53 ns and four gates 1.10 ns, at both
+grades. Drive ``est_ready`` within its 4.4 ns and from a driver at least as strong as
+``sg13g2_buf_2``. The view check holds the timing models to 0.06 ns of the block's own timing, which
+is more than the margin at 133.33 MHz, so keep 0.06 ns in hand on this arc in the chip's timing
+there.
 
 Each input is taken as driven by
 ``sg13g2_buf_2`` and each clock by ``sg13g2_buf_8``. In shift mode every port has 10 ns each way
@@ -272,12 +332,14 @@ Power
      - 18.8 mA at 103 MHz and 24.4 mA at 133.33 MHz on each of ``VDD`` and ``VSS``
      - the sign-off power at 1.2 V
 
-The current is an average over the workload run. The block's supply wires and vias carry it at
-0.43 (rails 0.25) of the PDK's DC current-density limits at most at 103 MHz and 0.55 (rails 0.33) at 133.33 MHz, on a cell's
-Metal1 supply pin (``make check-current-density``, each grade's IR run), so the
-chip grid needs no more than the TopMetal2 straps above to carry it. ``make power-breakdown`` gives
-the power of each unit and of each group of cells (clock network, registers, logic, repair buffers,
-SRAMs) for the full48 and workload runs at each grade (``GRADE=103`` or ``GRADE=133``).
+The earlier releases' figures in brackets are those of their release runs, as their release notes give
+them. The current is an average over the workload run. The block's supply wires and vias, up to its
+TopMetal1 straps and the vias onto them, carry it at 0.43 (rails 0.25) of the PDK's DC current-density
+limits at most at 103 MHz and 0.55 (rails 0.33) at 133.33 MHz, on a cell's Metal1 supply pin (``make
+check-current-density``, each grade's IR run). No run of the block checks the chip's TopMetal2 straps:
+size them for the supply current above. ``make power-breakdown`` gives the power of each unit and of
+each group of cells (clock network, registers, logic, repair buffers, SRAMs) for the full48 and
+workload runs at each grade (``GRADE=103`` or ``GRADE=133``).
 
 Test
 ----
