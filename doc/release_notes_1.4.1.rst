@@ -11,9 +11,11 @@ own with its locked limits:
   open too, both as at release 1.4.
 
 No RTL, floorplan, clock tree, routing, testbench or test vector changed. The layout is built once,
-with the 133.33 MHz grade's constraints, and its GDS is release 1.4's byte for byte. For a chip at
-103 MHz, release 1.4.1 replaces release 1.3.1 as the signed-off release; the integration notes
-("Choosing a release") compare the two.
+with the 133.33 MHz grade's constraints, and its GDS is release 1.4's byte for byte. At 103 MHz
+release 1.3.1 stays signed off as well. By the two release runs' figures (below), release 1.3.1 draws
+about 14% less sign-off power (19.40 against 22.59 mW) and gives each estimate one core cycle
+sooner, while release 1.4.1 has the larger worst setup margin, more free spare cells, and the only
+layout for 133.33 MHz. The integration notes ("Choosing a release") weigh the two for a chip.
 
 Delivered
 ---------
@@ -108,7 +110,8 @@ detailed routing without a violation), and the GDS equals release 1.4's. Then, s
   passed; open: goals; not applicable: frozen, rebuilt, levels, faults``, the sign-off power open at
   29.229 mW against 26.4 mW. Its own scripts passed but the power ratio, which is open in
   signoff/pending as ``power-ratio-133``.
-* The common part: ``make equivalence-final`` proved the final netlist equal to the RTL, and its
+* The common part: ``make equivalence-final`` proved the final netlist equal to the RTL (02:13 to
+  02:14 UTC), and its
   self-test saw the proof fail on the netlist with one NAND2 made an AND2; four-state simulation of
   the RTL and the final netlist, scan shift through all eight chains, floorplan check, spare check
   with its self-test, TopMetal2 check, and the views with their checks and self-tests, all passed.
@@ -177,6 +180,9 @@ Release 1.3.1: its release run (commit 0f6bb3d). Release 1.4.1: the release run 
    * - sign-off power, ``workload`` run, typical corner
      - 19.40 mW
      - 22.59 mW
+   * - the same by kind of cell: clock network, registers, logic, SRAMs
+     - 5.02, 7.95, 2.32 and 4.12 mW
+     - 6.83, 9.29, 2.34 and 4.12 mW
    * - static IR drop, worst rail
      - 0.094%
      - 0.24%
@@ -197,12 +203,19 @@ Release 1.3.1: its release run (commit 0f6bb3d). Release 1.4.1: the release run 
      - 88 of 88
 
 Run ``classes-131`` is ``make path-classes GRADE=103`` on a copy of release 1.3.1's patched layout
-(01:18 UTC on the 27th, record "Two speed grades on one layout").
+(01:18 UTC on the 27th, record "Two speed grades on one layout"). The split of the sign-off power by
+kind of cell is the sign-off power check's own, read from each release run's report.
+
+Every margin is positive in both. Release 1.4.1 has the larger worst setup slack and history read;
+release 1.3.1 has the larger hold slack, ``est_ready`` margin on the flow's parasitics, coefficient
+read and gating slack. Release 1.4.1's 3.2 mW more sign-off power is in the clock network (6.83 against
+5.02 mW) and the registers (9.29 against 7.95 mW).
 
 At 133.33 MHz
 -------------
 
-Every figure of the grade is release 1.4's (Enid-CHE 1.4 release notes, Before and after): setup
+The release run gave every figure of the grade as release 1.4's release run did (Enid-CHE 1.4
+release notes, Before and after): setup
 +0.051 ns on ``est_ready``, hold +0.092 ns, reads +0.269 ns (history) and +0.404 ns (coefficient) on
 the flow's parasitics, gating +0.113 ns, full48 14.34 mW, idle 1.415 mW (9.86%), sign-off power
 29.23 mW, rate 6.043 M/s.
@@ -213,9 +226,11 @@ Open items
 * At 133.33 MHz the sign-off power (29.23 mW against 26.4 mW, ``enid_che_133:goals:power_mw``) and
   the idle standard-cell power (1.415 mW against 1.22 mW, ``power-ratio-133``) stay open, with the
   derivation of release 1.4 (record "Speed grade 133 MHz", Power): the workload bar cannot be met by
-  the clock tree alone with this RTL and these memories, and the idle bar is a matter of the clock
-  tree. The grade is not signed off.
-* At 103 MHz nothing is open. The block draws 3.2 mW more sign-off power than release 1.3.1 and
-  answers one core cycle later.
+  the clock tree alone with this RTL and these memories. The idle bar is within reach of the clock
+  tree alone, whose idle part would have to draw 0.195 mW less; the one try at it (run ``133-head``,
+  the history macro gates at the head of the trunk) was undone by the tree builder, and no other way
+  of building the SRAM leads was tried. The grade is not signed off.
+* At 103 MHz nothing is open. The block draws 3.2 mW more sign-off power than release 1.3.1 (22.59
+  against 19.40 mW, the two release runs) and answers one core cycle later (60 against 59 cycles).
 * ``make drc-full`` did not run again, since the GDS is release 1.4's, where it found no marker.
 * The README lists the standing items.

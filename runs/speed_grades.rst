@@ -147,11 +147,15 @@ the 27th. Its worst class, the history read at +1.796 ns, is within 1 ps of 1.3.
 slack. The 1.3.1 column is
 otherwise from the Enid-CHE 1.3.1 release notes.
 
-At 103 MHz the 1.4 layout keeps every margin of 1.3.1 or more, with the multiply in two stages and
-the SRAM leads built for 7.5 ns; it draws more power, since the same layout carries the faster
-grade's larger clock tree and partial-product stage (run ``record-103``'s power check: clock network
-6.83 mW, registers 9.29 mW, logic 2.34 mW, SRAMs 4.12 mW), and every estimate leaves one core cycle
-later. Timing, layout and test targets hold at both grades. The release run's power breakdown at
+At 103 MHz the margins of the two layouts differ in both directions, all positive. The 1.4 layout
+has the larger worst setup slack (+2.259 against +1.795 ns) and history read (+2.477 against +1.796
+ns); 1.3.1 has the larger hold slack (+0.107 against +0.092 ns), ``est_ready`` margin on the flow's
+parasitics (+2.576 against +2.230 ns), coefficient read (+2.668 against +2.612 ns) and gating slack
+(+2.344 against +2.321 ns). The 1.4 layout draws 22.59 mW of sign-off power against 19.40 mW. The
+sign-off power check splits it by kind of cell: clock network 6.83 mW against 5.02 mW, registers
+9.29 mW against 7.95 mW, logic 2.34 mW against 2.32 mW, SRAMs 4.12 mW in both (run ``record-103``
+and the release run of 080c7aa for 1.4; 1.3.1's release run of 0f6bb3d, read from its report). Every
+estimate leaves one core cycle later. Timing, layout and test targets hold at both grades. The release run's power breakdown at
 103 MHz (``make power-breakdown GRADE=103``) splits the full48 run's 13.51 mW of standard cells at
 the slow corner into clock buffers and gates 5.20 mW, registers 6.66 mW, logic 0.86 mW and repair
 buffers 0.78 mW, with the SRAMs' 2.70 mW beside them.
