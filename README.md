@@ -9,8 +9,9 @@ class, and an AXI4-Lite port holds the registers and the filter coefficients.
 This README describes release 1.4.1: release 1.4's layout, unchanged, signed off at two speed
 grades, each a sign-off level of its own. **At the specification's 103 MHz (level `enid_che`) it is
 signed off**: `SIGNOFF PASS` at the release bars. At 133.33 MHz (level `enid_che_133`) it is not,
-since the grade's sign-off power and idle power miss their bars (see Open items). The integration
-notes compare release 1.4.1 at 103 MHz with release 1.3.1.
+since the grade's sign-off power and idle power miss their bars (see Open items). Release 1.3.1
+stays signed off at 103 MHz as well, with less power and one cycle less latency; the integration
+notes ("Choosing a release") give the trade-off between the two in figures.
 
 ![Enid-CHE layout](doc/layout.png)
 
@@ -85,14 +86,14 @@ Build an older release from its own commit.
 ## Open items
 
 - **Sign-off power at 133.33 MHz**, 29.23 mW against 26.4 mW (signoff/pending,
-  `enid_che_133:goals:power_mw`). The flip-flops, SRAMs and logic leave 5.38 mW of the bar for the
-  clock buffers, less than release 1.3.1's tree scaled by the clock (5.98 mW), so the bar cannot be
-  met by the clock tree alone with this RTL and these memories.
+  `enid_che_133:goals:power_mw`). In release 1.4's release run (2e506d9) the flip-flops, SRAMs and
+  logic leave 5.38 mW of the bar for the clock buffers, less than release 1.3.1's tree scaled by the
+  clock (5.98 mW), so the bar cannot be met by the clock tree alone with this RTL and these memories.
 - **Idle power at 133.33 MHz**, 1.415 mW against 1.22 mW (signoff/pending, `power-ratio-133`).
   Here the clock network alone would have to draw 0.195 mW less. Both derivations are in the record
   "Speed grade 133 MHz", Power (runs `idle-14` and `idle-131` of 2026-12-26).
-- At 103 MHz the block draws 22.59 mW of sign-off power against release 1.3.1's 19.40 mW, and every
-  estimate leaves one core cycle later (60 cycles against 59).
+- At 103 MHz the block draws 22.59 mW of sign-off power against release 1.3.1's 19.40 mW (each
+  release's release run), and every estimate leaves one core cycle later (60 cycles against 59).
 - The setup margin at 133.33 MHz is thin: +0.051 ns on `est_ready` (integration notes, Clocks and
   port budgets). At 103 MHz it is +2.259 ns.
 - The spine has no Metal5 straps, and the cover of the 1.4 placement needs 88 spare clusters where
@@ -119,8 +120,8 @@ Build an older release from its own commit.
   synthesized netlist and rests 643, all in the multipliers and the sums behind them, on 64 random
   runs of 20,000 cycles; its check of the final netlist against the synthesized one proves all
   27,175. `make equivalence-final`, inside `make signoff`, proved the final netlist equal to the RTL
-  in full in the release run (00:24 UTC), and the flow's proof in CI proves the placed netlist. Every
-  check holds `scan_en` at 0, so the scan paths rest on the scan shift simulation.
+  in full in the release run (02:13 to 02:14 UTC), and the flow's proof in CI proves the placed
+  netlist. Every check holds `scan_en` at 0, so the scan paths rest on the scan shift simulation.
 
 ## Building and testing
 
