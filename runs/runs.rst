@@ -1093,3 +1093,14 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed, on the commit with the 1.4.1 documents
+   * - 06:16 to 06:26 (27th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - c43f8a0
+     - placement, early sign-off at both grades
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed, on the commit with the corrected 1.4.1 comparison
