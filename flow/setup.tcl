@@ -47,7 +47,9 @@ proc read_constraints {} {
     set_input_delay $scan_flow_delay -clock $clock -add_delay $scan_inputs
     set_output_delay $scan_flow_delay -clock $clock -add_delay [get_ports $scan_out_port\[*\]]
   }
-  # The enable settles long before a shift at 40 ns, so its setup paths are left to sign-off's shift mode.
+  # The flow runs at the functional clock, but the enable switches at the tester's 40 ns against its 10 ns budget:
+  # sign-off's shift mode leaves it free and times its setup and hold there, at both corners. The flow times only
+  # its hold, with the short delay above.
   set_false_path -setup -from [get_ports $scan_enable_port]
   # Shift mode times the reset inputs' hold against the tester's budget, which the functional constraints leave
   # out, so the flow times it too and hold repair reaches them.
