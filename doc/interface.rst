@@ -306,7 +306,9 @@ So a class changes after four consistent symbols and never after three.
 The tracker keeps one set of sums for the whole block, not one a stream, so the demodulator's rule
 that streams interleave only between symbols matters here. Pilots of another stream's cells that come
 between a symbol's ``first`` and ``last`` cells enter that symbol's sums, and a cell with ``first``
-set restarts the sums whatever its stream. The reference model keeps the sums per stream, so it
+set restarts the sums whatever its stream. A symbol that the block takes without its first cell
+(its stream enabled in mid-symbol, or the rest of a symbol after a core reset) adds its pilots to
+the sums in progress, so its candidate is free. The reference model keeps the sums per stream, so it
 agrees with the block only while the rule holds.
 
 
@@ -315,15 +317,17 @@ Timing and throughput
 
 An estimate takes ``W`` cycles of the MAC array, and a gain reference inside its lattice one more
 cycle for its pilot write. The peak rate is therefore one estimate every 22 core cycles at ``N`` = 3,
-6.06 M/s at 133.33 MHz. In the testbench's workload run, which starts from an idle block with
-``est_ready`` high, the first estimate leaves 60 core cycles after its cell's transfer at release 1.4
-(59 cycles up to release 1.3.1). The latency is given for orientation: no handshake depends on it.
+6.06 M/s at 133.33 MHz. From an idle block with ``est_ready`` high, an estimate is transferred 60
+core cycles after its cell's transfer, or 61 for a gain reference inside its lattice. The latency is
+given for orientation: no handshake depends on it.
 The block starts an estimate only when the four-entry output FIFO can take every estimate in
 flight, so a low ``est_ready`` stops the estimates and then ``cell_ready``, never a half-done
 estimate. The block holds at most eight cells of enabled streams whose estimates have not left
-(four estimates in flight and four cells waiting). With ``est_ready`` low from an empty block it
-takes eight such cells and then keeps ``cell_ready`` low until an estimate is taken. No cell and no
-estimate is lost to backpressure.
+(four estimates in flight and four cells waiting). A cell of a disabled stream that waits in the
+input buffer behind a cell of an enabled stream takes one of these places until it is dropped. With
+``est_ready`` low from an empty block it takes eight cells, counting any such waiting cell, and
+then keeps ``cell_ready`` low until an estimate is taken. No cell and no estimate is lost to
+backpressure.
 
 Registers
 ---------
@@ -379,7 +383,7 @@ and ``SLVERR`` is 2 on ``BRESP`` and ``RRESP``, and a response with ``SLVERR`` c
      - The word is never reset.
 
 Stream ``s`` runs from 0 to 47 and word ``a`` from 0 to 1023. An access marked "core" is refused
-with ``SLVERR`` and has no effect while the slave sees a core reset (see `Resets`_). That covers
+with ``SLVERR`` and has no effect where it meets a core reset, by the rule in `Resets`_. That covers
 every access except an ``ID`` or ``STATUS`` read, a ``COEF_LOW`` write and an access that is refused
 anyway. The register file and the coefficient memory are unknown after power-up. The register file
 is defined after the first AXI reset, and a coefficient word once it has been written.
@@ -395,12 +399,15 @@ is defined after the first AXI reset, and a coefficient word once it has been wr
    * - ``STATUS``
      - 0
      - ``CORE_RESET``
-     - 1 while the slave sees the core reset of ``rst_n``
+     - 1 while the slave sees the core reset of ``rst_n``. A read of ``STATUS`` returns the state
+       of both bits at the edge of its answer, ``H + 1``.
    * - ``STATUS``
      - 1
      - ``BUSY``
-     - 1 from the core reset until the history initialisation after it ends. It rises one core
-       cycle after ``CORE_RESET``, so a read at the start of a core reset can return 0x1. It falls
+     - 1 from the core reset until the history initialisation after it ends. It rises at the
+       ``clk`` edge at which the core reset acts, so a read answered at ``X`` (see `Resets`_)
+       returns 0x1 where ``X`` is the third ``clk`` edge of the reset and 0x3 where it is the
+       fourth. It falls
        up to 12 ``clk`` edges before ``cell_ready`` rises, so a read can return 0 while
        ``cell_ready`` is still low.
    * - ``DROPPED``
@@ -481,7 +488,7 @@ accesses are answered with ``SLVERR`` and have no effect:
 - a write with any strobe low, whatever its address (a ``COEF_LOW`` write refused this way leaves the
   staging register as it was)
 - a ``STREAM_CFG`` write with an illegal configuration (see `Stream configuration`_)
-- a core access while the slave sees a core reset
+- a core access that meets a core reset, by the rule in `Resets`_
 
 Counters and status
 ~~~~~~~~~~~~~~~~~~~
@@ -575,7 +582,8 @@ or ``RVALID`` rises with the core running and ``est_ready`` high.
    * - access
      - response valid from
    * - ``ID``, ``STATUS``, ``STREAM_CFG`` or ``STREAM_FILTER`` read, ``COEF_LOW`` write, and every
-       access answered ``SLVERR`` at once (refused, or a core access during a core reset)
+       access answered ``SLVERR`` at once (refused, or a core access whose decode edge ``H + 1``
+       sees a core reset)
      - ``H + 1``
    * - ``DROPPED``, ``OUTSIDE`` or ``STREAM_STATUS`` read
      - ``H + 3``
@@ -584,10 +592,13 @@ or ``RVALID`` rises with the core running and ``est_ready`` high.
    * - ``STREAM_FILTER`` write, ``STREAM_CFG`` write without a clear or rotation
      - ``H + 6`` with no cell in flight
    * - ``STREAM_CFG`` write with a stream clear
-     - ``H + 17`` for one slot to about ``H + 60`` for five, with no cell in flight
+     - ``H + 6 + ceil(r / 2)``, with no cell in flight, where
+       ``r = floor((128 (FIRST_SLOT + SLOT_COUNT) - 1) / 6) - floor(128 FIRST_SLOT / 6) + 1`` is the
+       number of history rows that the new slots touch: 22 for one slot, 43 or 44 for two, 64 or 65
+       for three, 86 for four, and 107 or 108 for five
    * - ``STREAM_CFG`` write with a pilot rotation
-     - about 15 core cycles for each position, ``H + 415`` in mode E and at most ``H + 1555`` (mode
-       B, occupancy 5), with no cell in flight
+     - ``H + 10 + floor(15 (ptop + 1) / 2)``, with no cell in flight (``ptop`` as in
+       `Processing one cell`_)
 
 A configuration write also waits for the cells in flight, for the output FIFO to drain where
 ``est_ready`` is low, and for the history initialisation after a reset.
@@ -597,7 +608,8 @@ Resets
 
 Both resets are asynchronous inputs. Each passes, on both edges, through a two-stage synchronizer
 of its own clock, so every flip-flop that a reset clears changes through its data input just after
-an edge of its own clock. The clocks must run during a reset. A reset acts at the third edge of its
+an edge of its own clock. The clocks must run during a reset. Outside a reset both clocks can stop
+together, low, and the block goes on at the next edge. A reset acts at the third edge of its
 clock after its input falls, counting the first edge that samples the input low as the first, and
 the third edge after the input rises is the first at which the logic runs again. A metastable first
 stage can add one edge to either. The AXI reset also resets the core, one core cycle before it
@@ -651,15 +663,17 @@ first edge of its clock.
      - A ready can rise at the third ``axi_clk`` edge after ``axi_rst_n`` rises, for an access
        valid at that edge.
    * - AXI accesses, core reset alone
-     - A core access is answered ``SLVERR`` and has no effect. Every other access is answered
-       normally, and ``STATUS`` reads 0x3.
+     - A core access is answered ``SLVERR`` and has no effect, by the rule below. Every other
+       access is answered normally, and ``STATUS`` reads 0x3.
      - Core accesses are served again. ``STATUS`` reads 0x2 until the history initialisation ends,
        and a configuration write waits for that end.
 
-The slave sees the core reset, and sets ``STATUS.CORE_RESET``, from the first ``axi_clk`` edge
-after the second ``clk`` edge that samples ``rst_n`` low (the third or fourth ``clk`` edge) until
-the same point after ``rst_n`` rises. A core access that is waiting for the core when the slave sees
-the core reset is answered ``SLVERR`` at that edge, and never waits for the core. A coefficient write
+The slave sees the core reset, and sets ``STATUS.CORE_RESET``, from ``X``, the first ``axi_clk``
+edge after the second ``clk`` edge that samples ``rst_n`` low (the third or fourth ``clk`` edge),
+until the same point after ``rst_n`` rises. A core access is answered ``SLVERR`` at the first
+edge from ``H + 1`` to its normal answer at which the slave sees the core reset, and it never waits
+for the core (``H`` as in `Response times`_). An access taken at the last edge at which the slave
+sees the reset is therefore served. A coefficient write
 ended this way has landed as a whole word or not at all, and either is allowed. Either reset clears
 the request between the clocks on both sides, so nothing of an ended access lands after the reset.
 A configuration
@@ -728,7 +742,9 @@ Where it says "either", the order is free and a test must accept both outcomes.
        the new one.
    * - a low ``est_ready`` while the pipeline is full
      - ``est_valid`` stays high with ``est_data`` unchanged. The block takes cells until it holds
-       eight of enabled streams and then keeps ``cell_ready`` low. Nothing is lost.
+       eight of enabled streams and then keeps ``cell_ready`` low. A cell of a disabled stream that
+       waits in the input buffer behind a cell of an enabled stream takes one of the eight places
+       until it is dropped. Nothing is lost.
    * - a count of ``DROPPED`` or ``OUTSIDE``, or a change of ``STREAM_STATUS``, in the cycle that a
        read samples it
      - The read returns the value before the change, and the next read shows it (see

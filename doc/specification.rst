@@ -156,7 +156,7 @@ pilot periods, not from the symbol index, so a frame boundary does not break the
 
 History that was never written is never read. When the core reset ends, the scheduler writes zero
 to every row of all six banks (1,024 cycles) before ``cell_ready`` rises. When a stream is
-enabled or its slots change, its slots are written to zero (six words a cycle, at most 107 cycles
+enabled or its slots change, its slots are written to zero (six words a cycle, at most 108 cycles
 for five slots) and its ring count restarts before its first cell is accepted. Window positions
 outside the band, and the mode D hole at DC, read the nearest written position, and the window
 then counts as an edge case.
