@@ -1,4 +1,4 @@
-# Enid-CHE scan shift mode
+# Enid-CHE scan test mode: shift at 25 MHz, and the switch of scan_en between shift and capture
 
 # clocks
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -13,8 +13,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test pins
-# Selects the scan data of every flip-flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: its tree to the scan flip-flops, the clock gates' test enables and the scan output gates
+# is timed against the tester's budget below, and the shift paths with it.
 # Passes the reset ports around their synchronizers, so the tester drives the resets directly.
 set_case_analysis 1 [get_ports scan_mode]
 
