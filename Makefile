@@ -447,6 +447,7 @@ signoff-part-grade:
 	  -D flow_dir=$(LAYOUT_DIR) > build/signoff/$(LEVEL).log 2>&1; status=$$?; cat build/signoff/$(LEVEL).log; exit $$status'; \
 	step clock-report-$(GRADE) $(MAKE) --no-print-directory clock-report; \
 	step gating-slack-$(GRADE) $(MAKE) --no-print-directory gating-slack; \
+	step scan-enable-$(GRADE) $(MAKE) --no-print-directory scan-enable-slack; \
 	step path-classes-$(GRADE) $(MAKE) --no-print-directory path-classes; \
 	step power-ratio-$(GRADE) $(MAKE) --no-print-directory power-ratio; \
 	step power-breakdown-$(GRADE) $(MAKE) --no-print-directory power-breakdown; \
@@ -454,6 +455,7 @@ signoff-part-grade:
 	if [ "$(GRADE)" = "$(firstword $(GRADES))" ]; then \
 	  step power-breakdown-selftest $(MAKE) --no-print-directory power-breakdown-selftest; \
 	  step current-density-selftest $(MAKE) --no-print-directory check-current-density-selftest; \
+	  step scan-enable-selftest $(MAKE) --no-print-directory scan-enable-slack-selftest; \
 	fi; true
 
 # the part that holds at every grade

@@ -115,3 +115,33 @@ gating-slack:
 	  sta -exit -no_splash scripts/gating_slack.tcl > $(CHECKS_DIR)/gating_slack_$(LEVEL).log 2>&1 || \
 	  { grep -E 'gating_slack|Error' $(CHECKS_DIR)/gating_slack_$(LEVEL).log | tail -5; exit 1; }
 	@grep -E '^gating_slack: [0-9]+ gates' $(CHECKS_DIR)/gating_slack_$(LEVEL).log
+
+# every path from the scan enable in shift mode, setup and hold, at the slow and the fast corner (one a session),
+# with sign-off's parasitics; the selftest holds the enable by case analysis, which must leave it untimed and fail
+SCAN_ENABLE_SDC ?= constraints/shift.sdc
+SCAN_ENABLE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+# corner CORNER, constraints SDC, log LOG
+scan_enable_run = SCAN_ENABLE_LIBERTY="$(GATING_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach m,$(CHECKS_MACROS),$(GATING_PLATFORM)/lib/$(m)_$(subst m40C,m55C,$(1)).lib)" \
+  SCAN_ENABLE_NETLIST=$(CHECKS_LAYOUT_DIR)/final.v SCAN_ENABLE_TOP=enid_che SCAN_ENABLE_SDC=$(2) \
+  SCAN_ENABLE_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_PORT=scan_en \
+  SCAN_ENABLE_OUTPUTS="scan_out[*]" \
+  sta -exit -no_splash scripts/scan_enable_slack.tcl > $(3) 2>&1
+.PHONY: scan-enable-slack scan-enable-slack-selftest
+scan-enable-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; $(foreach corner,$(SCAN_ENABLE_CORNERS),log=$(CHECKS_DIR)/scan_enable_$(LEVEL)_$(corner).log; \
+	  $(call scan_enable_run,$(corner),$(SCAN_ENABLE_SDC),$$log) || status=1; \
+	  grep -E '^scan_enable: |^Error' $$log || true; \
+	  grep -qxF "scan_enable: $(corner) PASS" $$log || { echo "scan-enable-slack: FAIL at $(corner) ($$log)"; status=1; };) \
+	exit $$status
+scan-enable-slack-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@{ cat $(SCAN_ENABLE_SDC); echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(CHECKS_DIR)/scan_enable_held.sdc
+	@log=$(CHECKS_DIR)/scan_enable_held.log; \
+	if $(call scan_enable_run,slow_1p08V_125C,$(CHECKS_DIR)/scan_enable_held.sdc,$$log); then \
+	  echo "scan-enable-slack-selftest: FAIL, the held enable passed"; exit 1; fi; \
+	grep -q '^scan_enable: FAIL slow_1p08V_125C setup: no path from the enable is timed' $$log || \
+	  { echo "scan-enable-slack-selftest: FAIL, no 'no path' verdict in $$log"; exit 1; }; \
+	grep -q 'No paths found' $$log || { echo "scan-enable-slack-selftest: FAIL, no 'No paths found' in $$log"; exit 1; }; \
+	echo "scan-enable-slack-selftest: passed"
