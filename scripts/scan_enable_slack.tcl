@@ -63,6 +63,7 @@ foreach {delay check} {max setup min hold} {
     }
   }
   set counts [dict create register 0 gate 0 output 0]
+  set kind_worst {}
   dict for {pin kind} $reached {
     if {![dict exists $timed $pin]} {
       puts "scan_enable: FAIL $corner $check: untimed endpoint $pin ($kind)"
@@ -70,6 +71,13 @@ foreach {delay check} {max setup min hold} {
       continue
     }
     dict incr counts $kind
+    set slack [dict get $timed $pin]
+    if {![dict exists $kind_worst $kind] || $slack < [lindex [dict get $kind_worst $kind] 0]} {
+      dict set kind_worst $kind [list $slack $pin]
+    }
+  }
+  dict for {kind entry} $kind_worst {
+    puts [format "scan_enable: %s %s: worst %s slack %.3f ns at %s" $corner $check $kind {*}$entry]
   }
   puts [format "scan_enable: %s %s: %d registers, %d clock gates, %d outputs timed; worst slack %.3f ns at %s" \
     $corner $check [dict get $counts register] [dict get $counts gate] [dict get $counts output] \
