@@ -1104,3 +1104,87 @@ hold, where a row gives it, is higher.
      - -
      - -
      - 5 passed, 0 failed, on the commit with the corrected 1.4.1 comparison
+   * - 13:13 to 13:15 (27th)
+     - ``make finish THREADS=8`` in the working copy, empty ``build/``
+     - ead3d6d
+     - GDS
+     - 0.022
+     - 0.000
+     - 0.088
+     - 6
+     - 0
+     - 1,044,096
+     - Scan enable timing; GDS equal to release 1.4's (f6bd194d...)
+   * - 13:15 to 13:21 (27th)
+     - ``scan-enable-before``: ``signoff run signoff/enid_che.toml --only timing``, then ``make
+       scan-enable-slack`` on its parasitics
+     - release 1.4.1's constraints (02978bc), that layout
+     - report
+     - +2.259
+     - -
+     - +0.092
+     - -
+     - -
+     - -
+     - Scan enable timing; ``No paths found`` from ``scan_en`` at both corners, setup and hold
+   * - 13:21 to 13:24 (27th)
+     - ``scan-enable-free``: the same timing run at both grades with ``scan_en`` free, then ``make
+       scan-enable-slack``
+     - working copy of 02978bc, that layout
+     - report
+     - +2.259 (103 MHz), +0.051 (133.33 MHz)
+     - -
+     - +0.092
+     - -
+     - -
+     - -
+     - Scan enable timing; from ``scan_en`` setup +4.202, hold +0.950 ns
+   * - 13:25 to 14:12 (27th)
+     - ``make release``, clean clone, empty ``build/``
+     - 8e9ab01
+     - sign-off
+     - +2.259 (103 MHz), +0.051 (133.33 MHz)
+     - -
+     - +0.092
+     - 6
+     - 0
+     - 1,044,096
+     - Scan enable timing; SIGNOFF FAIL at both grades on the record check alone (7 exceptions and
+       44,813 timed endpoints against the recorded 8 and 36,102), so the release bars did not run;
+       every own script passed or stood open as before, ``scan-enable-103`` and ``-133`` passed
+   * - 13:56 to 14:19 (27th)
+     - ``record-103b`` and ``record-133b``: ``signoff run --record`` of each configuration
+     - 595751f
+     - sign-off
+     - +2.259 (103 MHz), +0.051 (133.33 MHz)
+     - -
+     - +0.092
+     - -
+     - 0
+     - 1,044,096
+     - Scan enable timing; SIGNOFF PASS, 29 passed, and SIGNOFF OPEN on the power goal, 28 passed
+   * - 14:20 to 15:09 (27th)
+     - ``make release``, clean clone, empty ``build/``: the release run of 1.4.2
+     - 49d7e5f
+     - release
+     - +2.259 (103 MHz), +0.051 (133.33 MHz)
+     - -
+     - +0.092
+     - 6
+     - 0
+     - 1,044,096
+     - Enid-CHE 1.4.2 release notes; 103 MHz SIGNOFF PASS, 133.33 MHz SIGNOFF OPEN on power; GDS
+       equal to release 1.4's
+   * - 14:21 to 14:29 (27th)
+     - ``scan-enable-131``: release 1.3.1's layout rebuilt from 0f6bb3d (``make eco-patch``, GDS
+       3c015939...), its timing run with release 1.4.2's shift constraints, and ``make
+       scan-enable-slack``'s script
+     - 0f6bb3d layout, 595751f script
+     - report
+     - +1.795
+     - -
+     - +0.107
+     - -
+     - -
+     - -
+     - Scan enable timing; from ``scan_en`` setup +12.887, hold +0.302 ns
