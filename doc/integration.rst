@@ -4,28 +4,31 @@ Enid-CHE integration notes
 Enid-CHE is delivered as one flat hard macro, ``enid_che``, for IHP SG13G2. These notes give what
 you need to place it in the receiver chip: its views, pins, clocks, resets, supplies, power and test
 access. The behaviour at the ports is in the Enid-CHE interface document. Figures come from the
-release run named in the Enid-CHE 1.4.1 release notes (``make release`` on commit 080c7aa) unless a
-sentence names another run. Release 1.4.1 is release 1.4's layout signed off at two speed grades:
-the specification's 103 MHz (``clk`` 9.708 ns, ``axi_clk`` 19.416 ns), where it is signed off, and
-133.33 MHz (7.5 ns and 15.0 ns), where its sign-off power and idle power stand open in
-signoff/pending.
+release run named in the Enid-CHE 1.4.2 release notes (``make release`` on commit 49d7e5f) unless a
+sentence names another run. Release 1.4.2 is release 1.4's layout signed off at two speed grades,
+with ``scan_en`` timed in shift mode: the specification's 103 MHz (``clk`` 9.708 ns, ``axi_clk``
+19.416 ns), where it is signed off, and 133.33 MHz (7.5 ns and 15.0 ns), where its sign-off power
+and idle power stand open in signoff/pending. Its GDS and views are release 1.4.1's but for the
+shift constraints, which now leave ``scan_en`` free.
 
 Choosing a release
 ------------------
 
-Two releases are signed off at 103 MHz: release 1.3.1 (commit 0f6bb3d) and release 1.4.1 (commit
-080c7aa), each ``SIGNOFF PASS`` at its release bars. Release 1.4.1 is also the only layout for
-133.33 MHz, where it is not signed off. The table gives each from its own release run: 1.3.1's
-(0f6bb3d, 14:28 to 15:42 UTC on 2026-12-26) and 1.4.1's (080c7aa, 02:09 to 03:58 UTC on
-2026-12-27), except where a row names another run.
+Two layouts are signed off at 103 MHz: release 1.3.1's (commit 0f6bb3d) and release 1.4.2's (commit
+49d7e5f), each ``SIGNOFF PASS`` at its release bars. Release 1.3.1's sign-off held ``scan_en`` at 1
+and so did not time it; run ``scan-enable-131`` timed it on that layout with release 1.4.2's shift
+constraints (record "Scan enable timing"), and a chip that takes release 1.3.1 should take those
+constraints too. Release 1.4.2 is also the only layout for 133.33 MHz, where it is not signed off.
+The table gives each from its own release run: 1.3.1's (0f6bb3d, 14:28 to 15:42 UTC on 2026-12-26)
+and 1.4.2's (49d7e5f, 14:20 to 15:09 UTC on 2026-12-27), except where a row names another run.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.3.1 at 103 MHz
-     - 1.4.1 at 103 MHz
-     - 1.4.1 at 133.33 MHz
+     - 1.4.2 at 103 MHz
+     - 1.4.2 at 133.33 MHz
    * - sign-off verdict
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``
@@ -50,6 +53,10 @@ Two releases are signed off at 103 MHz: release 1.3.1 (commit 0f6bb3d) and relea
      - +2.344 ns, 266 gates
      - +2.321 ns, 274 gates
      - +0.113 ns, 274 gates
+   * - ``scan_en`` in shift mode, worst setup (slow) and hold (fast) slack
+     - +12.887 ns and +0.302 ns (run ``scan-enable-131``)
+     - +4.202 ns and +0.950 ns
+     - +4.202 ns and +0.950 ns
    * - full48 and idle power, standard cells, slow corner
      - 11.16 mW and 0.897 mW
      - 13.51 mW and 1.106 mW
@@ -107,17 +114,19 @@ At 103 MHz the two releases differ as follows:
   not (record "Speed grade 133 MHz", Power).
 * **Latency.** Release 1.3.1 gives each estimate one core cycle sooner, 59 cycles against 60 (9.7 ns
   at 103 MHz). The estimate rate is the same.
-* **Timing margins.** All are positive in both. Release 1.4.1 has the larger worst setup slack
-  (+2.259 against +1.795 ns) and history read (+2.477 against +1.796 ns). Release 1.3.1 has the larger
-  hold slack (+0.107 against +0.092 ns), ``est_ready`` margin on the flow's parasitics (+2.576 against
-  +2.230 ns), coefficient read (+2.668 against +2.612 ns) and gating slack (+2.344 against +2.321 ns).
+* **Timing margins.** All are positive in both. Release 1.4.2 has the larger worst setup slack
+  (+2.259 against +1.795 ns), history read (+2.477 against +1.796 ns) and hold slack from
+  ``scan_en`` (+0.950 against +0.302 ns). Release 1.3.1 has the larger hold slack (+0.107 against
+  +0.092 ns), ``est_ready`` margin on the flow's parasitics (+2.576 against +2.230 ns), coefficient
+  read (+2.668 against +2.612 ns), gating slack (+2.344 against +2.321 ns) and setup slack from
+  ``scan_en`` (+12.887 against +4.202 ns).
 * **Supply.** Release 1.3.1 has the lower IR drop (0.094% against 0.24%, bar 3%) and current density
   (0.19 against 0.43 of the limit). No run analyses what of the difference comes from the power and
   what from the layout.
-* **Spare cells and builds.** Release 1.4.1 holds 88 free spare clusters, release 1.3.1 80 of 81. The
-  flow of this repository builds release 1.4.1's layout from the RTL, and ``make eco-patch`` takes that layout as
+* **Spare cells and builds.** Release 1.4.2 holds 88 free spare clusters, release 1.3.1 80 of 81. The
+  flow of this repository builds release 1.4.2's layout from the RTL, and ``make eco-patch`` takes that layout as
   its base by default; release 1.3.1 builds from its own commit, as a patch on release 1.3's layout.
-* **Speed grade.** Only release 1.4.1's layout runs at 133.33 MHz, and there it is not signed off: its
+* **Speed grade.** Only release 1.4.2's layout runs at 133.33 MHz, and there it is not signed off: its
   sign-off power (29.23 mW against 26.4 mW) and idle power (1.415 mW against 1.22 mW) are over the
   grade's bars, so a power budget at that grade must take those figures rather than the bars. Every
   other check of the grade passed in the release run (``SIGNOFF OPEN``, 29 passed, the goals open).
@@ -125,9 +134,9 @@ At 103 MHz the two releases differ as follows:
 So a chip that is sold only at 103 MHz and is short of power is better served by release 1.3.1: it
 saves about 3.2 mW of sign-off power and one core cycle of latency, and its smallest margin is hold
 at +0.107 ns. A chip that may need 133.33 MHz later, or that wants one layout for both grades, is
-better served by release 1.4.1: the same GDS serves both grades, its worst setup margin at 103 MHz is
+better served by release 1.4.2: the same GDS serves both grades, its worst setup margin at 103 MHz is
 the larger, and it has more free spare cells for a metal-only fix; budget it at 22.59 mW at 103 MHz
-and at 29.23 mW at 133.33 MHz. The GDS of release 1.4.1 is the same for both grades; only the
+and at 29.23 mW at 133.33 MHz. The GDS of release 1.4.2 is the same for both grades; only the
 functional SDC differs.
 
 Views
@@ -162,7 +171,8 @@ grades; only the functional constraints differ, and the check runs with each gra
      - the flow's extraction, capacitance scaled by 1.12 (slow) and 0.88 (fast)
    * - constraints
      - ``enid_che_func.sdc`` (103 MHz), ``enid_che_133_func.sdc`` (133.33 MHz), ``enid_che_shift.sdc``
-     - the functional mode at each speed grade, with the same port budgets in ns, and the scan shift mode
+     - the functional mode at each speed grade, with the same port budgets in ns, and the scan test
+       mode (shift and the switch of ``scan_en``, at 40 ns)
 
 The timing models are written from the layout's functional constraints (the 133.33 MHz grade's)
 without the port driving cells, so your own drivers count once. Their arcs do not depend on the
@@ -272,7 +282,11 @@ there.
 
 Each input is taken as driven by
 ``sg13g2_buf_2`` and each clock by ``sg13g2_buf_8``. In shift mode every port has 10 ns each way
-at 40 ns on both clocks.
+at 40 ns on both clocks, ``scan_en`` included: the shift constraints leave it free, so its switch
+between shift and capture is timed to every scan flip-flop, clock gate and scan output. Its worst
+setup slack is +4.202 ns at the slow corner, at ``scan_out[2]``, and its worst hold slack +0.950 ns at
+the fast corner (``make scan-enable-slack`` in the release run). Its tree is deep: at the slow corner
+it reaches the farthest scan flip-flop 16.4 ns after the port (record "Scan enable timing").
 
 If you time the block from its Liberty models, count each budget from the model's clock pin and
 move it by the mean arrival: input delay ``-max`` is the budget plus the late arrival and ``-min``
@@ -349,7 +363,9 @@ up to 25 MHz. Chains 0 to 4 are on ``clk``, with 1,154 or 1,155 flip-flops each,
 on ``axi_clk``, with 887 or 888 each, the spare flip-flops among them. The longest takes 1,155 x 40
 ns = 46.2 us to shift. No chain mixes the two clocks. In functional use tie ``scan_en`` and
 ``scan_mode`` to 0. ``scan_in[7:0]`` may then toggle, since the scan multiplexers ignore them,
-and ``scan_out[7:0]`` stay at 0. Every clock gate opens while ``scan_en`` is 1.
+and ``scan_out[7:0]`` stay at 0. Every clock gate opens while ``scan_en`` is 1. Drive ``scan_en``
+within its 10 ns budget, counted from the mean clock arrival as every budget is: sign-off times its
+tree against it at both corners (Clocks and port budgets).
 
 Spare cells and metal-only changes
 ----------------------------------

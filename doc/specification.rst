@@ -272,7 +272,7 @@ Clocks, resets and modes
    * - ``shift``
      - mode
      - 40 ns on both clocks
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_mode`` = 1; ``scan_en`` free, so that its switch between shift and capture is timed
 
 The two clocks are synchronous and timed together, so there are no asynchronous crossings. The
 core reads the register file directly. A request from one clock to the other is a registered

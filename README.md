@@ -6,19 +6,20 @@ gain-reference pilots in six SRAM history banks, and returns one complex channel
 cell from a real 4 x 16 filter over that history. An echo-spread tracker picks each stream's filter
 class, and an AXI4-Lite port holds the registers and the filter coefficients.
 
-This README describes release 1.4.1: release 1.4's layout, unchanged, signed off at two speed
-grades, each a sign-off level of its own. **At the specification's 103 MHz (level `enid_che`) it is
-signed off**: `SIGNOFF PASS` at the release bars. At 133.33 MHz (level `enid_che_133`) it is not,
-since the grade's sign-off power and idle power miss their bars (see Open items). Release 1.3.1
-stays signed off at 103 MHz as well, with less power and one cycle less latency; the integration
-notes ("Choosing a release") give the trade-off between the two in figures.
+This README describes release 1.4.2: release 1.4's layout, unchanged, signed off at two speed
+grades, each a sign-off level of its own, with the scan enable `scan_en` timed in shift mode. **At
+the specification's 103 MHz (level `enid_che`) it is signed off**: `SIGNOFF PASS` at the release
+bars. At 133.33 MHz (level `enid_che_133`) it is not, since the grade's sign-off power and idle power
+miss their bars (see Open items). Release 1.3.1 stays signed off at 103 MHz as well, with less power
+and one cycle less latency, but its sign-off did not time `scan_en`; the integration notes
+("Choosing a release") give the trade-off between the two in figures.
 
 ![Enid-CHE layout](doc/layout.png)
 
 ## Targets and results at 103 MHz
 
-Every figure is from `make release` on a clean checkout of commit 080c7aa with an empty build folder
-(2026-12-27, 02:09 to 03:58 UTC) unless the row names another run. In it, the sign-off run of
+Every figure is from `make release` on a clean checkout of commit 49d7e5f with an empty build folder
+(2026-12-27, 14:20 to 15:09 UTC) unless the row names another run. In it, the sign-off run of
 `enid_che` printed `SIGNOFF PASS enid_che: 30 passed`, and so did the release bars. The figures are
 at the slow corner (1.08 V, 125 C), with hold at the fast corner (1.32 V, -40 C) too.
 
@@ -28,7 +29,8 @@ at the slow corner (1.08 V, 125 C), with hold at the fast corner (1.32 V, -40 C)
 | AXI4-Lite clock | 51.5 MHz, synchronous | inside the setup figure | sign-off |
 | hold | 50 ps uncertainty | +0.092 ns | sign-off |
 | clock gating checks | met | worst enable slack +2.321 ns, 274 gates | sign-off, `make gating-slack` |
-| scan shift | 25 MHz | met | sign-off |
+| scan shift | 25 MHz, every port 10 ns each way | met | sign-off |
+| `scan_en` switch in shift mode | 10 ns each way, both corners | setup +4.202 ns (slow), hold +0.950 ns (fast), 8,719 pins timed | sign-off, `make scan-enable-slack` |
 | port budgets | west 3.9 ns, east 4.4 ns, north 9.7 ns | met | sign-off |
 | outline | about 1.4:1, at most 5,180,000 um2 | die 2,684.64 x 1,927.80 um (core 1.40:1), 5,175,449 um2 | sign-off `die_area_um2` |
 | starting utilization | 53% | core sized for 53% at synthesis; 56.8% placed, 57.7% routed | `make check-floorplan`, flow |
@@ -52,7 +54,8 @@ at the slow corner (1.08 V, 125 C), with hold at the fast corner (1.32 V, -40 C)
 ## The 133.33 MHz grade
 
 The same release run's sign-off of `enid_che_133` printed `SIGNOFF OPEN enid_che_133 (not signed
-off): 29 passed; open: goals`. Its figures are release 1.4's in every digit:
+off): 29 passed; open: goals`. Its figures are release 1.4's in every digit, but for `scan_en`,
+which no earlier sign-off timed:
 
 | target | required | measured |
 | --- | --- | --- |
@@ -65,6 +68,7 @@ off): 29 passed; open: goals`. Its figures are release 1.4's in every digit:
 | full-load power | full48 at most 15.2 mW | 14.34 mW |
 | idle power | at most 1.22 mW and 15% of full load | 1.415 mW, 9.86%: **open** |
 | sign-off power | `workload` run at most 26.4 mW | 29.23 mW, typical corner: **open** |
+| `scan_en` switch in shift mode | 10 ns each way, both corners | setup +4.202 ns, hold +0.950 ns, as at 103 MHz |
 | estimate rate | at least 6.0 M/s | 6.043 M/s |
 
 ## Releases
@@ -78,6 +82,7 @@ off): 29 passed; open: goals`. Its figures are release 1.4's in every digit:
 | 1.3.1 | 103 MHz | 0f6bb3d (metal-only patch on 1.3) | `SIGNOFF PASS`, 31 passed (frozen check too) | Enid-CHE 1.3.1 release notes |
 | 1.4 | 133.33 MHz | 2e506d9 | `SIGNOFF FAIL`, 29 passed, power goal open | Enid-CHE 1.4 release notes |
 | 1.4.1 | 103 MHz and 133.33 MHz, one layout (1.4's GDS) | 080c7aa | 103 MHz: `SIGNOFF PASS`, 30 passed; 133.33 MHz: `SIGNOFF OPEN` in `make signoff`, 29 passed, power goal open | Enid-CHE 1.4.1 release notes |
+| 1.4.2 | as 1.4.1, `scan_en` timed in shift mode (1.4's GDS) | 49d7e5f | 103 MHz: `SIGNOFF PASS`, 30 passed; 133.33 MHz: `SIGNOFF OPEN` in `make signoff`, 29 passed, power goal open | Enid-CHE 1.4.2 release notes |
 
 In release 1.4's release run, `make signoff` ran with `--record`, which writes the record instead of
 judging it, and printed 28 passed; its release bars printed 29. The release notes stand in doc/.
@@ -96,6 +101,12 @@ Build an older release from its own commit.
   release's release run), and every estimate leaves one core cycle later (60 cycles against 59).
 - The setup margin at 133.33 MHz is thin: +0.051 ns on `est_ready` (integration notes, Clocks and
   port budgets). At 103 MHz it is +2.259 ns.
+- The `scan_en` tree is deep: at the slow corner it reaches the farthest scan flip-flop 16.4 ns and
+  the scan output gates 13.6 ns after the port. It meets the tester's 10 ns budget at 25 MHz with
+  +4.202 ns, but would limit a much faster scan clock (record "Scan enable timing").
+- Release 1.3.1's sign-off held `scan_en` at 1, so it did not time it. Run `scan-enable-131` timed it
+  on that layout with this release's shift constraints, outside any sign-off: setup +12.887 ns, hold
+  +0.302 ns (record "Scan enable timing").
 - The spine has no Metal5 straps, and the cover of the 1.4 placement needs 88 spare clusters where
   1.3 needed 81.
 - Mutants: with both benches 27 of 30 and 19 of 20 are caught. Of the four survivors two are argued
@@ -120,8 +131,9 @@ Build an older release from its own commit.
   synthesized netlist and rests 643, all in the multipliers and the sums behind them, on 64 random
   runs of 20,000 cycles; its check of the final netlist against the synthesized one proves all
   27,175. `make equivalence-final`, inside `make signoff`, proved the final netlist equal to the RTL
-  in full in the release run (02:13 to 02:14 UTC), and the flow's proof in CI proves the placed
-  netlist. Every check holds `scan_en` at 0, so the scan paths rest on the scan shift simulation.
+  in full in the release run (14:21 to 14:22 UTC), and the flow's proof in CI proves the placed
+  netlist. Every equivalence check holds `scan_en` at 0, so the scan paths rest on the scan shift
+  simulation.
 
 ## Building and testing
 
@@ -138,6 +150,7 @@ The test command is `make ci`.
 | `make release` | `make signoff` and the sign-off command's release bars at 103 MHz |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF, and the SDC of each grade in `build/views`, then their check at both grades |
 | `make equivalence-final` | the final netlist proved against the RTL; `make equivalence-final-selftest` sees the proof fail on a changed netlist |
+| `make scan-enable-slack` | the worst setup and hold slack from `scan_en` to every scan flip-flop, clock gate and scan output in shift mode, at the slow and fast corners; `make scan-enable-slack-selftest` sees it fail with the enable held |
 | `make clock-report`, `make path-classes` | insertion delay, SRAM leads and each bank's read slack; the worst path of each class (`GRADE=103` or `GRADE=133`) |
 | `make power-ratio`, `make power-breakdown` | idle and full48 power against the grade's bars; power by group and unit (`GRADE=103` or `GRADE=133`) |
 | `make drc-full` | DRC with the PDK's extra rules on the final GDS (about 40 minutes) |
