@@ -1188,3 +1188,14 @@ hold, where a row gives it, is higher.
      - -
      - -
      - Scan enable timing; from ``scan_en`` setup +12.887, hold +0.302 ns
+   * - 15:14 to 15:19 (27th)
+     - CI (``.ci/run``, empty ``HOME``) on a clean clone
+     - f4afd82
+     - placement, early sign-off at both grades
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5 passed, 0 failed, on the commit with the 1.4.2 documents
